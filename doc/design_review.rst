@@ -1,0 +1,128 @@
+=========================
+Wroxham-NPE design review
+=========================
+
+The architecture plan was reviewed against the requirements before any design
+work, by working concrete cases through it and recomputing its budgets. Findings
+R1 to R7 concern limits, errors and mode changes, B1 to B3 the budgets, and O1
+to O3 ordinary operation. Cases C1 to C6 come from a second review of the plan.
+Every fix below is part of the *Wroxham-NPE specification* and the
+*Wroxham-NPE interface specification*.
+
+The bench runs named below are those of the top-level testbench. The layout
+runs for B1, B2, C4, C5 and C6 have not run yet, and the runs table will show
+their results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 30 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``rst_n`` in mid-traffic at a lag of 480 cycles empties the feeder while the detector still owes about 500 decisions. Paired by order alone, every later decision lands on the wrong sample.
+     - Serious
+     - Every stream starts with a marked pair and a marked decision. After the reset, decisions are dropped and counted until a marked decision finds its pair.
+     - rst_main (``rst_n`` alone at lag 480, the first vector after the marker and the drop counts against the model), streams
+   * - R2
+     - A vector formed just before the head switch is still on the dispatcher when every registered ``stat_idle`` is 1. It misses the save and then updates the new head.
+     - Serious
+     - The save and load wait a fixed 192 cycles after the switch starts, which covers the worst drain. An assertion checks every ``stat_idle`` at that point.
+     - head (vectors to every tile column in the cycle before the switch, SRAM contents and later taps against the model)
+   * - R3
+     - The 256x64 macro has no write mask. After an odd-length burst and a long gap the last pair is still in the packing register when its decision comes, and the read returns an old word.
+     - Serious
+     - Reads forward from the packing register and the pending writes. The lag is stated as 1 to 480 cycles.
+     - lags (odd bursts followed by gaps of more than 480 cycles, lags of 1, 2, 3, 477 and 480)
+   * - R4
+     - ``ring_rst_n`` alone after an odd number of writes clears the ring toggle. The main side sees a toggle and loads the reset values into the running tiles.
+     - Serious
+     - A receiver captures nothing during the other side's reset and for two cycles after, and loads its last-seen toggle instead. Senders start no transfer then.
+     - rst_ring (after an even and an odd number of writes, and in each ring cycle of a transfer), rst_both
+   * - R5
+     - With 14-bit ``c`` and ``s`` the first tap of an order-3 AR noise fell from about 0.49 to 0.376 at ``k = 12`` and 0.045 at ``k = 16``, because ``1 - c`` drops below one LSB of ``c``.
+     - Serious
+     - ``k`` is limited to 2 to 10, and the register clamps it
+     - forget (``k = 2``, then ``k = 10`` after a head switch, with noise near full scale), the model's tests (no saturation, taps within 6 LSBs of floating-point QR-RLS)
+   * - R6
+     - A write of ``k`` that lands during an update gives its rows different settings, which the model cannot place.
+     - Minor
+     - A vector takes ``k`` at issue for all its rows. Datapath settings become active only at the load point of a head switch or while adaptation is disabled.
+     - ring (writes of ``k``, the targets and INIT_DIAG in mid-traffic, applied by the next switch)
+   * - R7
+     - Configuration registers behind a clock gate that opens only on a write never see their synchronous reset, so issue, ``stat_idle`` and the tap valids stay unknown.
+     - Minor
+     - The synchronized reset is ORed into the enable of every clock gate
+     - Four-state simulation from an unknown start with each reset at its minimum length
+   * - B1
+     - The SRAM inputs need 50 ps of hold. With the SRAM clock pins balanced to the flops, the driven SRAM inputs need about three hold buffers each at FF, several times the top's 8% hold-buffer budget.
+     - Serious
+     - The SRAM clock pins sit on early taps, 50 to 70 ps ahead of the mean flop arrival. The SRAM write setup has more than 800 ps to give.
+     - Top clock-tree and hold-repair run (FF hold slack at the SRAM inputs before repair, hold-buffer share and buffers on SRAM nets after), not run yet
+   * - B2
+     - A skew split of 50 ps for each level leaves nothing for the 5% derate, which spreads 100 ps to about 145 ps, or for the drift between SS and FF.
+     - Minor
+     - Replaced by the split of C6
+     - Flat-timing skew script at SS and FF after routing both levels, not run yet
+   * - B3
+     - A pipelined Givens row may need 14 to 16 cycles rather than 12, which would break the 56-cycle limit with three taps. Not shown, an open risk.
+     - Open risk
+     - The row operation needs 13 to 15 stages, so W = 16, stride 17 and ``ORDER = 2``, 50 cycles against 56
+     - First synthesis of the tile (row-operation depth and slack), the update-latency assertion in every bench run, bypass
+   * - O1
+     - A feeder read and a write meet on one single-port bank in one cycle. At a lag of 6 cycles this happens in every even cycle, and gaps in either valid move the phase, so any lag can collide.
+     - Serious
+     - The read goes first, and each bank has a one-word pending write that takes the next cycle, which is always free
+     - lags (lags of 3, 4, 5 and 6 with random gaps on both valids), the wrapper assertion that a bank never sees two requests in one cycle
+   * - O2
+     - At a lag of 1 or 2 cycles, or after a five-pair burst and a long gap, a pair is read back before it is in the SRAM, and wrong noise enters four vectors.
+     - Serious
+     - Forwarding from the packing register and the pending writes (as R3)
+     - lags (lags of 1, 2 and 3, odd bursts followed by gaps of more than 480 cycles)
+   * - O3
+     - With both lanes dropped at one full tile, a one-bit drop strobe counts one. A queue model on random bits showed an undercount of 7.9%.
+     - Serious for the count
+     - ``stat_drop`` is two bits, the drops of the previous cycle, and the top adds them
+     - drops (both lanes into one full tile), random (drop counts against the model)
+   * - C1
+     - After ``rst_n`` alone at a lag of 400 cycles, the marked decision of the old stream pairs with the first pair parked after the reset, 150 pairs out, or with the first pair of a new stream. Nothing is counted.
+     - Serious
+     - Both markers carry a 3-bit stream number that is not reused within 480 cycles. After the reset, pairs are ignored until a marked one, and a marked decision pairs only with the marker of its stream.
+     - rst_main (a stream whose marked decision arrives after a new stream has started), streams
+   * - C2
+     - A head switch had no position in the delayed streams. At a lag of 480 cycles, old-head decisions arriving after ``det_head_busy`` fell would train the new head with about 760 vectors.
+     - Serious
+     - The switch is defined by sample position. The new head's first pair carries the mark, the switch starts when the feeder reaches that pair, and vectors from it on are dropped and counted until the switch ends.
+     - head (switch requests at a lag of 40 cycles with old-head pairs still parked, a request while busy, SRAM contents and taps against the model)
+   * - C3
+     - A receiver's own reset replays an old transfer. After an odd number of ring writes, ``rst_n`` alone returns the main side's last-seen toggle to 0 while the ring toggle stays 1, and the held data is captured again.
+     - Serious
+     - Each receiver also realigns during its own reset and for two cycles after, and the ring side sends its whole configuration again after ``rst_n``
+     - rst_ring (after an even and an odd number of writes, ring registers read back), rst_main and rst_both (taps after each reset against the model)
+   * - C4
+     - The top IR analysis had no load for the tiles, which hold most of the cells. It could pass at 2.0% with only the SRAMs and the top's own cells on the mesh.
+     - Serious
+     - Each tile loads the top mesh with its workload power at its M5 and M6 pins, and the check fails if that load is missing
+     - Top power-grid and IR run with the tile power from the workload run, not run yet
+   * - C5
+     - Measured from the ``clk`` pin, a tap output must be valid by 520 ps, while 450 ps of insertion with derate takes about 472 ps. Neither the reference point nor a condition on the detector clock was stated.
+     - Serious
+     - The ``det_`` delays count from the mean clock arrival at the registers, and the integration notes give the detector clock latency that this implies
+     - Top timing sign-off of the ``det_`` ports on the final layout, not run yet
+   * - C6
+     - A split of 40 ps top and 35 ps tile plus 45 ps of derate on 450 ps of insertion gives 120 ps against the 100 ps limit, before any drift.
+     - Serious
+     - 25 ps top, 20 ps tile, 45 ps derate and 10 ps drift. Insertion comes down if more margin is needed.
+     - Flat-timing skew script at SS and FF after routing both levels, not run yet
+
+The review also worked the following through and found them sound: the row
+schedule with at most one read, one write-back and one boundary start per
+cycle, the queue and interlock on order-5 de Bruijn bits, the tap bus with one
+holding register per tile, the feeder capacity, the context addressing, the
+tile and top outlines, the pin counts and channel tracks, the ``det_`` budgets,
+the SRAM read path, the register-file read and bypass path, the insertion
+delay, the IR split, the routing layers and the tile's hold-buffer share. The
+schedule figures were worked again for ``ORDER = 2`` after B3.
