@@ -26,7 +26,7 @@ package npe_pkg;
   localparam int NHEADS = 16;
 
   // scan chains, from the first synthesis count
-  localparam int TILE_CHAINS = 5;
+  localparam int TILE_CHAINS = 6;
   localparam int TOP_CHAINS = 3;
   localparam int RING_CHAINS = 1;
   localparam int SCAN_CHAINS = NTILES * TILE_CHAINS + TOP_CHAINS + RING_CHAINS;
