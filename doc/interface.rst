@@ -165,9 +165,9 @@ Main reset at the pins
 ======================
 
 Let ``q`` be the first cycle in which ``rst_n`` is low and ``r`` the first cycle
-in which it is high again. The reset synchronizer takes two cycles, and the
-block delays the ``det_`` inputs by the same two cycles, which gives the
-following timing.
+in which it is high again. The reset synchronizer takes two cycles, so the logic
+is in reset from ``q + 2`` to ``r + 1``. The ``det_`` inputs are ignored in the
+two cycles after the pin rises, which gives the following timing.
 
 .. list-table::
    :header-rows: 1
@@ -175,20 +175,20 @@ following timing.
 
    * - Cycles
      - Behaviour
-   * - ``q`` to ``r - 1``
-     - A ``det_`` transfer has no effect and is not counted
-   * - ``q`` to ``q + 2``
+   * - ``q`` to ``r + 1``
+     - A ``det_`` transfer has no effect and is not counted (one in ``q`` or
+       ``q + 1`` is taken and then cleared by the reset)
+   * - ``q`` to ``q + 1``
      - The outputs still show operation from before the reset
-   * - ``q + 3`` to ``r + 2``
+   * - ``q + 2`` to ``r + 1``
      - ``det_head_busy`` is 1 and ``det_tap_valid`` is 0
-   * - From ``r``
-     - A ``det_`` transfer is accepted, so an access in the first cycle after the reset counts
    * - From ``r + 2``
-     - The tiles issue in cycles ``r + 2 + 4m``
-   * - From ``r + 3``
-     - ``det_head_busy`` shows the head-switch state, which is 0 after a reset
+     - A ``det_`` transfer is accepted, so an access in the first cycle after
+       the reset, as the logic sees it, counts; the tiles issue in cycles
+       ``r + 2 + 4m``, and ``det_head_busy`` shows the head-switch state,
+       which is 0 after a reset
 
-An update whose taps would leave on ``det_tap`` in cycle ``q + 3`` or later is
+An update whose taps would leave on ``det_tap`` in cycle ``q + 2`` or later is
 lost. ``rst_n`` must stay low for at least 4 ``clk`` cycles and at least 3
 ``ring_clk`` cycles, and both clocks must run during it.
 

@@ -660,9 +660,9 @@ Resets
 All logic uses synchronous reset, because the ASAP7 scan flops have no
 asynchronous reset. Each reset pin passes a two-flop reset synchronizer
 (``npe_reset_sync``), so the logic enters reset two cycles after the pin falls
-and leaves it two cycles after the pin rises. The main domain delays the
-``det_`` inputs by the same two cycles, so a detector transfer counts exactly
-when ``rst_n`` is high in its cycle. In ``scan_mode`` the synchronized resets
+and leaves it two cycles after the pin rises. The main domain ignores the
+``det_`` inputs in the two cycles after the pin rises, so a detector transfer
+counts from the first cycle in which the logic is out of reset. In ``scan_mode`` the synchronized resets
 are held inactive. The synchronized reset is ORed into the enable of every
 clock gate, so a gated flop sees its reset (finding R7). Both clocks must run
 during either reset.
@@ -983,5 +983,5 @@ below. Each follows from the review of the plan or from the sizing decision.
      - Derived under Resets
    * - Detector inputs in reset (Clocks, resets and test)
      - Not stated
-     - Delayed by two cycles to line up with the reset synchronizer
-     - A transfer then counts exactly when ``rst_n`` is high
+     - Ignored until the reset synchronizer releases the logic, two cycles after the pin rises
+     - No transfer is taken by logic that is still in reset

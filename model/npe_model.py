@@ -299,6 +299,11 @@ class Inputs:
     def samples(self):
         return (to_signed(self.smp_data, SAMPLE_BITS), to_signed(self.smp_data >> SAMPLE_BITS, SAMPLE_BITS))
 
+    def quiet(self):
+        word = Inputs()
+        word.ring_write = self.ring_write
+        return word
+
 
 def stim_word(smp_valid=0, smp_first=0, smp_stream=0, samples=(0, 0),
               dec_valid=0, dec_first=0, dec_stream=0, dec_bits=(0, 0),
@@ -553,6 +558,10 @@ class Top:
             self.in_reset = False
             self.release = cycle
             self.release_config()
+
+        # detector ports wait for the reset synchronizer
+        if cycle < self.release + RESET_SYNC_DELAY:
+            inputs = inputs.quiet()
 
         # ring write
         if inputs.ring_write:
