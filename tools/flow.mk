@@ -1,0 +1,91 @@
+# Tool commands of the flow. The Makefile names the targets; this file says which program runs
+# each step: gatesyn for synthesis, laypnr for layout, eqcheck for equivalence, openroad for
+# pictures.
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+OPENROAD ?= openroad
+
+FLOW_COMMON := flow/common/setup.tcl flow/common/platform.tcl
+comma := ,
+space := $() $()
+
+# $(call layout_stage,DESIGN,SCRIPT,STAGE[,ENV]): one laypnr session, its log beside the database
+define layout_stage
+	@mkdir -p $(BUILD)/$(1)
+	@echo "== $(1) $(3)"
+	@start=$$(date +%s); \
+	if DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) $(4) $(LAYPNR) -exit $(2) > $(BUILD)/$(1)/$(3).log 2>&1; \
+	then echo "   $(3) done in $$(( $$(date +%s) - start )) s"; \
+	else tail -25 $(BUILD)/$(1)/$(3).log; echo "   $(3) failed, see $(BUILD)/$(1)/$(3).log"; exit 1; fi
+endef
+
+# synthesis
+$(BUILD)/%/synth.v: tools/synth.tcl flow/common/platform.tcl constraints/%.func.sdc
+	@mkdir -p $(@D)
+	@echo "== $* synthesis"
+	@start=$$(date +%s); \
+	if $(GATESYN) tools/synth.tcl $* $(@D) $(THREADS) $(call design_files,$*) > $(@D)/synth.log 2>&1; \
+	then echo "   synthesis done in $$(( $$(date +%s) - start )) s"; grep -h "FLOW-040" $(@D)/synth.log; \
+	else tail -25 $(@D)/synth.log; echo "   synthesis failed, see $(@D)/synth.log"; exit 1; fi
+
+# layout stages
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v flow/%/floorplan.tcl flow/%/pins.tcl constraints/%.func.sdc $(FLOW_COMMON)
+	$(call layout_stage,$*,flow/$*/floorplan.tcl,floorplan)
+
+$(BUILD)/%/pdn.odb: $(BUILD)/%/floorplan.odb flow/%/pdn.tcl
+	$(call layout_stage,$*,flow/$*/pdn.tcl,pdn)
+
+$(BUILD)/%/scan.odb: $(BUILD)/%/pdn.odb flow/common/scan.tcl
+	$(call layout_stage,$*,flow/common/scan.tcl,scan)
+
+$(BUILD)/%/global_place.odb: $(BUILD)/%/scan.odb flow/common/global_place.tcl flow/common/scan_stitch.tcl \
+  flow/common/trace.tcl flow/%/scan_settings.tcl flow/%/place_settings.tcl flow/%/pins.tcl
+	$(call layout_stage,$*,flow/common/global_place.tcl,global_place)
+
+$(BUILD)/%/place.odb: $(BUILD)/%/global_place.odb flow/common/detail_place.tcl flow/common/report_timing.tcl
+	$(call layout_stage,$*,flow/common/detail_place.tcl,detail_place)
+
+# checks on a stage's database, one session for each mode
+$(BUILD)/%/checks.ok: $(BUILD)/%/global_place.odb flow/common/checks.tcl constraints/%.func.sdc constraints/%.shift.sdc
+	$(call layout_stage,$*,flow/common/checks.tcl,checks_func,MODE=func STAGE=global_place)
+	$(call layout_stage,$*,flow/common/checks.tcl,checks_shift,MODE=shift STAGE=global_place)
+	@touch $@
+
+# tile abstract and timing views, one session for each corner
+$(BUILD)/npe_tile/views/npe_tile.lef: $(BUILD)/npe_tile/place.odb flow/npe_tile/views.tcl constraints/npe_tile.func.sdc
+	@mkdir -p $(@D)
+	$(call layout_stage,npe_tile,flow/npe_tile/views.tcl,views_SS,CORNER=SS)
+	$(call layout_stage,npe_tile,flow/npe_tile/views.tcl,views_TT,CORNER=TT)
+	$(call layout_stage,npe_tile,flow/npe_tile/views.tcl,views_FF,CORNER=FF)
+
+# layout picture from the DEF
+$(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/common/picture.tcl
+	@echo "== $* picture"
+	@DESIGN=$* BUILD_DIR=$(BUILD)/$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/$*/picture.log; exit 1)
+
+# equivalence of the tile's last CI netlist (scan chains stitched) with its RTL
+.PHONY: eqcheck-tile
+eqcheck-tile: $(BUILD)/npe_tile/eqcheck/pass
+
+# The chains are compared in functional mode: scan_en is held low, and scan_out comes off both
+# designs. eqcheck wants real paths, with its inputs one folder below the one it runs in.
+CELL_LIBS_SS := $(shell echo 'source flow/common/platform.tcl; puts [cell_libraries SS]' | tclsh)
+
+$(BUILD)/npe_tile/eqcheck/pass: $(BUILD)/npe_tile/global_place.v $(BUILD)/npe_tile/synth.v tools/eqcheck_tile.yaml
+	@echo "== npe_tile eqcheck"
+	@rm -rf $(@D) && mkdir -p $(@D)/in
+	@$(GATESYN) ref --top npe_tile $(addprefix --lib ,$(CELL_LIBS_SS)) --remove-port scan_out \
+	  --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $(call design_files,npe_tile) > $(@D)/ref.log 2>&1 \
+	  || (tail -20 $(@D)/ref.log; exit 1)
+	@sed -e '/^ *scan_out,$$/d' -e '/^ *output \[[0-9]*:0\] scan_out;$$/d' -e '/^ *assign scan_out\[/d' \
+	  $(BUILD)/npe_tile/global_place.v > $(@D)/in/net.v
+	@! grep -q scan_out $(@D)/in/net.v || (echo "   scan_out is still in the netlist copy"; exit 1)
+	@cp -r $(BUILD)/npe_tile/stages $(@D)/in/stages
+	@sed -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(CELL_LIBS_SS),'$(lib)')))|" tools/eqcheck_tile.yaml > $(@D)/job.yaml
+	@start=$$(date +%s); cd $$(realpath $(@D)) && \
+	if $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	then echo "   eqcheck passed in $$(( $$(date +%s) - start )) s"; touch pass; \
+	else tail -30 eqcheck.log; echo "   eqcheck failed, see $(@D)/eqcheck.log"; exit 1; fi

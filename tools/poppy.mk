@@ -1,0 +1,61 @@
+# Simulator commands for the top-level testbench: Poppy (four states) and Verilator.
+#   make bench            every run in Poppy
+#   make bench-verilator  every run in Verilator, as sign-off builds it
+#   make bench-poppy-NAME or bench-verilator-NAME for one run
+
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+POPPY ?= poppy
+VERILATOR ?= verilator
+
+BENCH_TOP := npe_tb
+BENCH_RUNS := workload random bypass lags head ring rst_main rst_ring rst_both forget drops streams
+BENCH_PERIOD_NS ?= 1.0
+BENCH_SEED ?= 1
+BENCH_DIR := $(BUILD)/bench
+
+# The ICG model is read where the kit keeps it.
+BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_SOURCES := $(shell sed -e 's://.*::' tb/files.f)
+
+# rst_both starts the block from a random state
+POPPY_START_rst_both := --two-state=random:$(BENCH_SEED) --two-state-module npe_top
+VERILATOR_START_rst_both := +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED)
+
+# A run passes when its last line, the simulators' own report aside, is BENCH PASS.
+define bench_verdict
+if grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS'; \
+then echo "   $(2) passed in $$(( $$(date +%s) - start )) s"; \
+else tail -n 12 $(1); echo "   $(2) failed, see $(1)"; exit 1; fi
+endef
+
+.PHONY: bench bench-verilator $(BENCH_RUNS:%=bench-poppy-%) $(BENCH_RUNS:%=bench-verilator-%)
+
+bench: $(BENCH_RUNS:%=bench-poppy-%)
+
+bench-verilator: $(BENCH_RUNS:%=bench-verilator-%)
+
+# Poppy compiles and runs in one call
+$(BENCH_RUNS:%=bench-poppy-%): bench-poppy-%: tb/files.f $(BENCH_SOURCES)
+	@mkdir -p $(BENCH_DIR)/poppy
+	@echo "== bench $* (Poppy)"
+	@start=$$(date +%s); \
+	$(POPPY) sim -f tb/files.f $(BENCH_CELLS) --top $(BENCH_TOP) --timescale 1ns/1ps \
+	  --seed $(BENCH_SEED) $(POPPY_START_$*) +test=$* +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(BENCH_DIR)/poppy/$*.log 2>&1; \
+	$(call bench_verdict,$(BENCH_DIR)/poppy/$*.log,$*)
+
+# Verilator builds once, then runs from the project root
+$(BENCH_DIR)/verilator/V$(BENCH_TOP): tb/files.f $(BENCH_SOURCES)
+	@mkdir -p $(@D)
+	@echo "== bench build (Verilator)"
+	$(VERILATOR) --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal --top-module $(BENCH_TOP) \
+	  -f tb/files.f $(BENCH_CELLS) -Mdir $(@D) > $(@D)/build.log 2>&1 \
+	  || { tail -n 20 $(@D)/build.log; exit 1; }
+
+$(BENCH_RUNS:%=bench-verilator-%): bench-verilator-%: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
+	@echo "== bench $* (Verilator)"
+	@start=$$(date +%s); \
+	$< +test=$* $(VERILATOR_START_$*) +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(BENCH_DIR)/verilator/$*.log 2>&1; \
+	$(call bench_verdict,$(BENCH_DIR)/verilator/$*.log,$*)
