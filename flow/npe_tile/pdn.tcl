@@ -1,0 +1,25 @@
+# npe_tile power grid: rails on M1 and M2, straps on M5 and M6 that are the tile's power pins
+
+source flow/common/setup.tcl
+
+load_stage floorplan
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# grid
+# The M6 straps run east-west, so the top's M7 straps cross every one of them over the tile.
+define_pdn_grid -name tile_grid -pins {M5 M6}
+add_pdn_stripe -grid tile_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid tile_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid tile_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid tile_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid tile_grid -layers {M1 M2}
+add_pdn_connect -grid tile_grid -layers {M2 M5}
+add_pdn_connect -grid tile_grid -layers {M5 M6}
+pdngen
+
+write_db $build_dir/pdn.odb

@@ -1,0 +1,33 @@
+# npe_tile abstract and timing view of one corner, for the top
+
+source flow/common/setup.tcl
+
+set corner $::env(CORNER)
+set view_dir $build_dir/views
+set view_name npe_tile_[string tolower $corner]
+
+foreach lib [cell_libraries $corner] { read_liberty $lib }
+read_db $build_dir/place.odb
+
+# constraints without the driving cells
+# A driving cell on the clock port would count into every arc of the model, and the top
+# drives the tile's pins with its own cells.
+set in [open $func_sdc]
+set text [read $in]
+close $in
+set view_sdc $view_dir/npe_tile.views.sdc
+set out [open $view_sdc w]
+foreach line [split $text "\n"] {
+  if {![string match "set_driving_cell *" [string trim $line]]} { puts $out $line }
+}
+close $out
+read_sdc $view_sdc
+source $asap7_dir/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name $view_name $view_dir/$view_name.lib
+
+# The abstract blocks M1 to M6 over the whole tile, the layers that the tile will route on.
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/npe_tile.lef
+}
