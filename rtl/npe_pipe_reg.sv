@@ -1,6 +1,7 @@
 // Pipeline register bank behind its own clock gate
 module npe_pipe_reg #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter bit CLEAR = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -19,8 +20,19 @@ module npe_pipe_reg #(
     .gclk    (gated_clk)
   );
 
-  always_ff @(posedge gated_clk) begin
-    q <= d;
+  // A bank that drives block outputs clears in reset, so they are never unknown.
+  if (CLEAR) begin : g_clear
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n) begin
+        q <= '0;
+      end else begin
+        q <= d;
+      end
+    end
+  end else begin : g_plain
+    always_ff @(posedge gated_clk) begin
+      q <= d;
+    end
   end
 
 endmodule

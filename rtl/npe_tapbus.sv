@@ -78,7 +78,7 @@ module npe_tapbus
                                                : station_data[column+1];
       end
 
-      npe_pipe_reg #(.WIDTH(DATA_W)) u_station_reg (
+      npe_pipe_reg #(.WIDTH(DATA_W), .CLEAR(1'b1)) u_station_reg (
         .clk     (clk),
         .rst_n   (rst_n),
         .scan_en (scan_en),
