@@ -18,9 +18,10 @@ BENCH_DIR := $(BUILD)/bench
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_SOURCES := $(shell sed -e 's://.*::' tb/files.f)
 
-# rst_both starts the block from a random state
+# rst_both starts the block from a random state in Poppy; in Verilator the
+# RTL assertions would judge that state before the reset has acted
 POPPY_START_rst_both := --two-state=random:$(BENCH_SEED) --two-state-module npe_top
-VERILATOR_START_rst_both := +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED)
+
 
 # A run passes when its last line, the simulators' own report aside, is BENCH PASS.
 define bench_verdict
