@@ -358,7 +358,9 @@ def run_rst_main():
 
 def run_rst_ring():
     rng = random.Random(808)
-    schedule = Schedule("rst_ring", configuration(k=7, target=TARGET), 1800)
+    # The bench pulses ring_rst_n eight times in this traffic, reading and rewriting the ring
+    # registers each time, which takes about 15,000 cycles.
+    schedule = Schedule("rst_ring", configuration(k=7, target=TARGET), 17000)
     schedule.reset(0)
     bits = repeat(de_bruijn(), 2 * schedule.length)
     for position in range(600, 900):
