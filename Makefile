@@ -14,6 +14,7 @@ TOP := $(BUILD)/npe_top
 .SECONDARY:
 
 include tools/flow.mk
+include tools/poppy.mk
 
 synth-tile: $(TILE)/synth.v
 place-tile: $(TILE)/place.odb $(TILE)/place.png
@@ -29,3 +30,43 @@ $(TOP)/floorplan.odb: $(TILE)/views/npe_tile.lef
 
 # The tile through global placement, held to its constraints, macros and supplies.
 ci-flow: $(TILE)/checks.ok
+
+# each layout stage also writes its DEF
+$(BUILD)/%/global_place.def: $(BUILD)/%/global_place.odb ;
+$(BUILD)/%/place.def: $(BUILD)/%/place.odb ;
+
+# floorplan and scan targets on the placed tile, and once on a bad input, which must fail
+FLOORPLAN_CHECK := python3 flow/check_floorplan.py
+
+floorplan-check-tile: $(TILE)/global_place.def
+	$(FLOORPLAN_CHECK) npe_tile $< --settings flow/npe_tile/place_settings.tcl --chains 6
+	@sed -e 's/^set signal_layers .*/set signal_layers M2-M7/' flow/npe_tile/place_settings.tcl > $(TILE)/bad_settings.tcl
+	@if $(FLOORPLAN_CHECK) npe_tile $< --settings $(TILE)/bad_settings.tcl --chains 6 > $(TILE)/bad_check.log; \
+	then echo "floorplan check passed a tile routed to M7"; exit 1; \
+	else grep -h "miss:" $(TILE)/bad_check.log; echo "floorplan check fails on a bad input, as it must"; fi
+
+floorplan-check-top: $(TOP)/place.def
+	$(FLOORPLAN_CHECK) npe_top $< --settings flow/npe_top/place_settings.tcl --lef $(TILE)/views/npe_tile.lef \
+	  --chains 4 --tile-chains 48
+
+# function checks of the sign-off command, each level in its own folder
+SIGNOFF ?= signoff
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+
+signoff-ci-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci-$*
+
+# constraints and taps before routing: the tile on its placed DEF, the top on its netlist
+early-tile: $(TILE)/global_place.def
+	$(SIGNOFF) run signoff/npe_tile.toml --early $< --out $(BUILD)/signoff/early-npe_tile
+
+early-top: $(TOP)/synth.v
+	$(SIGNOFF) run signoff/npe_top.toml --early $< --out $(BUILD)/signoff/early-npe_top
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+# the landing checks
+ci: model-test signoff-ci-npe_tile signoff-ci-npe_top ci-flow eqcheck-tile floorplan-check-tile early-tile early-top
+
+.PHONY: floorplan-check-tile floorplan-check-top model-test early-tile early-top ci

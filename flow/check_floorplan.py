@@ -155,6 +155,8 @@ def check_pin_sides(design, failures, rules):
 def check_pin_layers(design, failures, top_layer):
     limit = LAYERS.index(top_layer)
     for name, pin in design["pins"].items():
+        if pin["net"] in ("VDD", "VSS"):
+            continue
         layer = pin["layer"]
         failures.check(layer in LAYERS and LAYERS.index(layer) <= limit, f"pin {name} is on {layer}, above {top_layer}")
 
@@ -171,15 +173,35 @@ def check_settings_layers(path, failures, top_layer):
 
 # scan chains
 
-def trace_chains(design, outputs_of, flop_pattern, first_stage_pattern):
+def trace_chains(design, outputs_of, tile_chains):
     loads = {}
-    for net, connections in design["nets"].items():
-        for instance, pin in connections:
-            loads.setdefault(net, []).append((instance, pin))
     pin_net = {}
     for net, connections in design["nets"].items():
         for instance, pin in connections:
+            loads.setdefault(net, []).append((instance, pin))
             pin_net[(instance, pin)] = net
+
+    def next_stops(net):
+        # scan inputs, tile scan pins and scan outputs reached through buffers and inverters
+        stops = []
+        frontier = [net]
+        visited = set()
+        while frontier and len(visited) < 256:
+            net = frontier.pop()
+            if net is None or net in visited:
+                continue
+            visited.add(net)
+            for inst, pin in loads.get(net, []):
+                if inst == "PIN":
+                    if unescape(pin).startswith("scan_out"):
+                        stops.append((inst, pin))
+                    continue
+                master = design["components"][inst][0]
+                if pin == "SI" or (master == "npe_tile" and unescape(pin).startswith("scan_in")):
+                    stops.append((inst, pin))
+                elif re.match(r"(BUF|INV|HB)", master) and pin == "A":
+                    frontier.append(pin_net.get((inst, "Y")))
+        return stops
 
     chains = {}
     problems = []
@@ -191,35 +213,34 @@ def trace_chains(design, outputs_of, flop_pattern, first_stage_pattern):
         net = pin["net"]
         flops = []
         seen = set()
+        ends = []
         while True:
-            scan_inputs = [(inst, p) for inst, p in loads.get(net, []) if p == "SI"]
-            if not scan_inputs:
-                ports = [unescape(p) for inst, p in loads.get(net, []) if inst == "PIN"]
-                buffers = [inst for inst, p in loads.get(net, [])
-                           if inst != "PIN" and re.match(r"(BUF|INV|HB)", design["components"][inst][0])]
-                if not ports and len(buffers) == 1:
-                    net = pin_net.get((buffers[0], "Y"))
-                    continue
-                chains[index] = (flops, ports)
+            stops = next_stops(net)
+            if len(stops) != 1:
+                if len(stops) > 1:
+                    problems.append(f"chain {index}: net {net} feeds {len(stops)} scan inputs")
                 break
-            if len(scan_inputs) > 1:
-                problems.append(f"chain {index}: net {net} feeds {len(scan_inputs)} scan inputs")
-                chains[index] = (flops, [])
+            instance, stop_pin = stops[0]
+            if instance == "PIN":
+                ends = [unescape(stop_pin)]
                 break
-            instance = scan_inputs[0][0]
             if instance in seen:
                 problems.append(f"chain {index}: loops at {instance}")
-                chains[index] = (flops, [])
                 break
             seen.add(instance)
-            flops.append(instance)
-            master = design["components"][instance][0]
-            output = "QN" if (instance, "QN") in pin_net else "Q"
-            net = pin_net.get((instance, output))
+            if design["components"][instance][0] == "npe_tile":
+                # a tile's own chain, from its scan_in pin to the scan_out pin of the same index
+                tile_index = unescape(stop_pin)[len("scan_in"):]
+                flops.append(f"{instance}{tile_index}")
+                net = pin_net.get((instance, stop_pin.replace("scan_in", "scan_out")))
+            else:
+                flops.append(instance)
+                output = "QN" if (instance, "QN") in pin_net else "Q"
+                net = pin_net.get((instance, output))
             if net is None:
                 problems.append(f"chain {index}: {instance} has no scan output net")
-                chains[index] = (flops, [])
                 break
+        chains[index] = (flops, ends)
     return chains, problems
 
 
@@ -241,11 +262,11 @@ def clock_root(design, instance, outputs_of, pin_net, drivers):
     return None
 
 
-def check_chains(design, failures, outputs_of, expected, domain_of, first_stage_pattern):
-    chains, problems = trace_chains(design, outputs_of, None, first_stage_pattern)
+def check_chains(design, failures, outputs_of, expected, domain_of, first_stage_pattern, tile_chains=0):
+    chains, problems = trace_chains(design, outputs_of, tile_chains)
     for problem in problems:
         failures.check(False, problem)
-    failures.check(len(chains) == expected, f"{len(chains)} chains traced, expected {expected}")
+    failures.check(len(chains) == expected + tile_chains, f"{len(chains)} chains traced, expected {expected + tile_chains}")
 
     pin_net = {}
     drivers = {}
@@ -259,6 +280,11 @@ def check_chains(design, failures, outputs_of, expected, domain_of, first_stage_
 
     lengths = []
     for index, (flops, ends) in sorted(chains.items()):
+        if index < tile_chains:
+            tile, chain = divmod(index, tile_chains // 8)
+            failures.check(flops == [f"u_tile{tile}[{chain}]"], f"scan_in[{index}] reaches {flops[:2]}, not u_tile{tile} scan_in[{chain}]")
+            failures.check(ends == [f"scan_out[{index}]"], f"u_tile{tile} scan_out[{chain}] reaches {ends or 'nothing'}, not scan_out[{index}]")
+            continue
         lengths.append(len(flops))
         failures.check(flops, f"chain {index} holds no flop")
         failures.check(len(flops) <= CHAIN_MAX_FLOPS, f"chain {index} holds {len(flops)} flops, above {CHAIN_MAX_FLOPS}")
@@ -424,7 +450,7 @@ def check_top(args, design, sizes, classes, outputs_of, failures):
 
     lengths = []
     if args.chains:
-        lengths = check_chains(design, failures, outputs_of, args.chains, None, r"sync_stage1")
+        lengths = check_chains(design, failures, outputs_of, args.chains, None, r"sync_stage1", args.tile_chains)
     return {"aspect": aspect, "die": (width, height), "chains": lengths}
 
 
@@ -435,6 +461,7 @@ def main():
     parser.add_argument("--settings", required=True, help="the level's place_settings.tcl")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF (the tile's abstract at the top)")
     parser.add_argument("--chains", type=int, default=0, help="scan chains the level must have stitched")
+    parser.add_argument("--tile-chains", type=int, default=0, help="chains of all tiles together, wired straight to ports")
     parser.add_argument("--halo", type=float, default=0.0, help="keep-out around macros in um")
     args = parser.parse_args()
 
