@@ -67,8 +67,8 @@ $(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/common/picture.tcl
 	  || (tail -20 $(BUILD)/$*/picture.log; exit 1)
 
 # equivalence of the tile's last CI netlist (scan chains stitched) with its RTL
-.PHONY: eqcheck-tile
-eqcheck-tile: $(BUILD)/npe_tile/eqcheck/pass
+.PHONY: equiv-tile
+equiv-tile: $(BUILD)/npe_tile/eqcheck/pass
 
 # The chains are compared in functional mode: scan_en is held low, and scan_out comes off both
 # designs. eqcheck wants real paths, with its inputs one folder below the one it runs in.
