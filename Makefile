@@ -14,7 +14,7 @@ TOP := $(BUILD)/npe_top
 .SECONDARY:
 
 include tools/flow.mk
-include tools/poppy.mk
+include tools/simulate.mk
 
 synth-tile: $(TILE)/synth.v
 place-tile: $(TILE)/place.odb $(TILE)/place.png
@@ -67,6 +67,6 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
 # the landing checks
-ci: model-test signoff-ci-npe_tile signoff-ci-npe_top ci-flow eqcheck-tile floorplan-check-tile early-tile early-top
+ci: model-test signoff-ci-npe_tile signoff-ci-npe_top ci-flow equiv-tile floorplan-check-tile early-tile early-top
 
 .PHONY: floorplan-check-tile floorplan-check-top model-test early-tile early-top ci

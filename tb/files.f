@@ -1,4 +1,4 @@
-// testbench sources in dependency order; the ICG cell model is added from the kit by tools/poppy.mk
+// testbench sources in dependency order; the ICG cell model is added from the kit by tools/simulate.mk
 rtl/npe_pkg.sv
 rtl/npe_booth_rows.sv
 rtl/npe_csa_tree.sv
