@@ -56,6 +56,8 @@
    "rtl/npe_ring_regs.sv",
    "rtl/npe_ring_node.sv",
    "rtl/npe_top.sv",
+   "rtl/models/fakeram_256x64.sv",
+   "rtl/models/fakeram7_64x256.sv",
    "tb/npe_ring_master.sv",
    "tb/npe_tb.sv"
   ],
