@@ -120,6 +120,7 @@ module npe_backsub
           .multiplier     (rest_in[REST_W-s*TAP_W+term*TAP_W +: TAP_W]),
           .multiplier_low (1'b0),
           .negate         (1'b0),
+          .digits         ('0),
           .rows           (booth_rows),
           .last_hot       (hot)
         );
@@ -187,6 +188,7 @@ module npe_backsub
       .multiplier     (inverse),
       .multiplier_low (1'b0),
       .negate         (1'b0),
+      .digits         ('0),
       .rows           (product_rows),
       .last_hot       (product_hot)
     );

@@ -105,6 +105,7 @@ module npe_boundary
     .multiplier     (beta1),
     .multiplier_low (1'b0),
     .negate         (1'b0),
+    .digits         ('0),
     .rows           (rows_ab),
     .last_hot       (hot_ab)
   );
@@ -355,22 +356,17 @@ module npe_boundary
 
   assign negate_s_next = negative12 & ~zero12;
 
-  // Each rotation unit registers its own copy of c and s, so the Booth encoders load local flops.
-  logic [COEF_W-2:0] mult_c;
-  logic low_c;
-  logic [COEF_W-1:0] mult_s;
-  logic low_s;
-  logic negate_s;
+  // c and s leave unregistered, since every rotate-sum encodes them into a register of its own
   logic [15:0] inverse13;
   logic [4:0] exponent13;
 
-  npe_pipe_reg #(.WIDTH(2 * COEF_W + 2 + 21)) u_stage13 (
+  npe_pipe_reg #(.WIDTH(21)) u_stage13 (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .enable  (stage_valid[12]),
-    .d       ({mult_c_next, low_c_next, mult_s_next, low_s_next, negate_s_next, inverse_next, side12[5:1]}),
-    .q       ({mult_c, low_c, mult_s, low_s, negate_s, inverse13, exponent13})
+    .d       ({inverse_next, side12[5:1]}),
+    .q       ({inverse13, exponent13})
   );
 
   npe_delay_line #(.WIDTH(21), .DEPTH(2)) u_reciprocal (
@@ -416,18 +412,18 @@ module npe_boundary
   );
 
   npe_rotate_sum u_rotate (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .stage_valid (stage_valid[14:13]),
-    .operand_c   (scaled13),
-    .operand_s   (input13),
-    .mult_c      (mult_c),
-    .low_c       (low_c),
-    .mult_s      (mult_s),
-    .low_s       (low_s),
-    .negate_s    (negate_s),
-    .result      (diagonal_new)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .stage_valid   (stage_valid[14:12]),
+    .operand_c     (scaled13),
+    .operand_s     (input13),
+    .mult_c_next   (mult_c_next),
+    .low_c_next    (low_c_next),
+    .mult_s_next   (mult_s_next),
+    .low_s_next    (low_s_next),
+    .negate_s_next (negate_s_next),
+    .result        (diagonal_new)
   );
 
 endmodule

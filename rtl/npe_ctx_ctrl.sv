@@ -24,9 +24,9 @@ module npe_ctx_ctrl
   output logic [1:0]                        ctx_pattern,
   output logic [NTILES-1:0][FACTOR_W-1:0]   ctx_rdata,
 
-  output logic                              ctx_ram_ce,
-  output logic                              ctx_ram_we,
-  output logic [5:0]                        ctx_ram_addr,
+  output logic [NTILES-1:0]                 ctx_ram_ce,
+  output logic [NTILES-1:0]                 ctx_ram_we,
+  output logic [NTILES-1:0][5:0]            ctx_ram_addr,
   input  logic [NTILES-1:0][FACTOR_W-1:0]   ctx_ram_rdata,
 
   input  logic                              staged_enable,
@@ -66,7 +66,7 @@ module npe_ctx_ctrl
   logic [7:0] next_count;
   logic [3:0] new_head;
   logic [NHEADS-1:0] saved;
-  logic load_saved;
+  logic [NTILES-1:0] load_saved;
 
   assign next_count = count + 8'd1;
   assign switching = active || switch_start;
@@ -129,15 +129,11 @@ module npe_ctx_ctrl
     if (!rst_n) begin
       ctx_save <= 1'b0;
       ctx_load <= 1'b0;
-      ctx_ram_ce <= 1'b0;
-      ctx_ram_we <= 1'b0;
       saved <= '0;
       current_head <= '0;
     end else begin
       ctx_save <= save_next;
       ctx_load <= load_next;
-      ctx_ram_ce <= write_next || read_next;
-      ctx_ram_we <= write_next;
       if (active && next_count == 8'(WRITE_START)) begin
         saved[current_head] <= 1'b1;
       end
@@ -153,18 +149,41 @@ module npe_ctx_ctrl
     end else begin
       ctx_pattern <= 2'(next_count - 8'(LOAD_START));
     end
-    if (write_next) begin
-      ctx_ram_addr <= {current_head, 2'(next_count - 8'(WRITE_START))};
-    end else begin
-      ctx_ram_addr <= {new_head, 2'(next_count - 8'(READ_START))};
+  end
+
+  // SRAM controls and the load choice, one register set per SRAM
+  // Each SRAM has its own copy, placed beside it, because its clock arrives early and a single
+  // register cannot reach all eight across the block in time.
+  logic [5:0] ram_addr_next;
+
+  assign ram_addr_next = write_next ? {current_head, 2'(next_count - 8'(WRITE_START))}
+                                    : {new_head, 2'(next_count - 8'(READ_START))};
+
+  for (genvar tile = 0; tile < NTILES; tile++) begin : g_ram_control
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ctx_ram_ce[tile] <= 1'b0;
+        ctx_ram_we[tile] <= 1'b0;
+      end else begin
+        ctx_ram_ce[tile] <= write_next || read_next;
+        ctx_ram_we[tile] <= write_next;
+      end
     end
-    load_saved <= saved[new_head];
+
+    always_ff @(posedge clk) begin
+      ctx_ram_addr[tile] <= ram_addr_next;
+      load_saved[tile] <= saved[new_head];
+    end
   end
 
   // every tile must be idle when its patterns are saved
   assert property (@(posedge clk) disable iff (!rst_n) (active && count == 8'(SAVE_START)) |-> &stat_idle);
 
   // active configuration, loaded into the registers in the last drain cycle
+  logic load_point;
+
+  assign load_point = active && count == 8'(DRAIN_CYCLES - 1);
+
   npe_cfg_active u_cfg (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -175,7 +194,7 @@ module npe_ctx_ctrl
     .staged_target0   (staged_target0),
     .staged_target1   (staged_target1),
     .staged_target2   (staged_target2),
-    .load_point       (active && count == 8'(DRAIN_CYCLES - 1)),
+    .load_point       (load_point),
     .active_enable    (active_enable),
     .active_forget_k  (active_forget_k),
     .active_init_diag (active_init_diag),
@@ -185,17 +204,30 @@ module npe_ctx_ctrl
   );
 
   // loaded factor: the saved word, or delta on the diagonal
-  logic [FACTOR_W-1:0] initial_factor;
-
-  always_comb begin
-    initial_factor = '0;
-    for (int row = 0; row < NCOL; row++) begin
-      initial_factor[(row * NCOL - row * (row - 1) / 2) * ENTRY_W+:16] = active_init_diag;
-    end
-  end
-
+  // Each tile takes delta from a copy of its own, loaded exactly as active_init_diag is, so that
+  // the eight context inputs are not all fed from one register in the middle of the block.
   for (genvar tile = 0; tile < NTILES; tile++) begin : g_rdata
-    assign ctx_rdata[tile] = load_saved ? ctx_ram_rdata[tile] : initial_factor;
+    logic [15:0] init_diag;
+    logic [FACTOR_W-1:0] initial_factor;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        init_diag <= 16'd64;
+      end else if (!active_enable || load_point) begin
+        init_diag <= staged_init_diag;
+      end
+    end
+
+    always_comb begin
+      initial_factor = '0;
+      for (int row = 0; row < NCOL; row++) begin
+        initial_factor[(row * NCOL - row * (row - 1) / 2) * ENTRY_W+:16] = init_diag;
+      end
+    end
+
+    assign ctx_rdata[tile] = load_saved[tile] ? ctx_ram_rdata[tile] : initial_factor;
+
+    copy_matches_active: assert property (@(posedge clk) disable iff (!rst_n) init_diag == active_init_diag);
   end
 
   npe_counters u_counters (

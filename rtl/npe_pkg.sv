@@ -25,6 +25,13 @@ package npe_pkg;
   localparam int NPATTERNS = 32;
   localparam int NHEADS = 16;
 
+  // radix-4 Booth digit of the multiplier bits {high, middle, low}, as {flip, two, one}
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits, input logic negate);
+    return {bits[2] ^ negate,
+            (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]),
+            bits[1] ^ bits[0]};
+  endfunction
+
   // scan chains, from the first synthesis count
   localparam int TILE_CHAINS = 6;
   localparam int TOP_CHAINS = 3;

@@ -62,52 +62,36 @@ module npe_rotation
     .scaled         (scaled13)
   );
 
-  // own copy of c and s
-  logic [COEF_W-2:0] mult_c;
-  logic low_c;
-  logic [COEF_W-1:0] mult_s;
-  logic low_s;
-  logic negate_s;
-
-  npe_pipe_reg #(.WIDTH(2 * COEF_W + 2)) u_coefficients (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .enable  (active[12]),
-    .d       ({mult_c_next, low_c_next, mult_s_next, low_s_next, negate_s_next}),
-    .q       ({mult_c, low_c, mult_s, low_s, negate_s})
-  );
-
   // new entry: c * b + s * x
   npe_rotate_sum u_rotate_entry (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .stage_valid (active[14:13]),
-    .operand_c   (scaled13),
-    .operand_s   (input13),
-    .mult_c      (mult_c),
-    .low_c       (low_c),
-    .mult_s      (mult_s),
-    .low_s       (low_s),
-    .negate_s    (negate_s),
-    .result      (entry_new)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .stage_valid   (active[14:12]),
+    .operand_c     (scaled13),
+    .operand_s     (input13),
+    .mult_c_next   (mult_c_next),
+    .low_c_next    (low_c_next),
+    .mult_s_next   (mult_s_next),
+    .low_s_next    (low_s_next),
+    .negate_s_next (negate_s_next),
+    .result        (entry_new)
   );
 
   // passed input: c * x - s * b
   npe_rotate_sum u_rotate_input (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .stage_valid (active[14:13]),
-    .operand_c   (input13),
-    .operand_s   (scaled13),
-    .mult_c      (mult_c),
-    .low_c       (low_c),
-    .mult_s      (mult_s),
-    .low_s       (low_s),
-    .negate_s    (~negate_s),
-    .result      (input_new)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .stage_valid   (active[14:12]),
+    .operand_c     (input13),
+    .operand_s     (scaled13),
+    .mult_c_next   (mult_c_next),
+    .low_c_next    (low_c_next),
+    .mult_s_next   (mult_s_next),
+    .low_s_next    (low_s_next),
+    .negate_s_next (~negate_s_next),
+    .result        (input_new)
   );
 
 endmodule

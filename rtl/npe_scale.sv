@@ -51,6 +51,7 @@ module npe_scale
     .multiplier     (beta),
     .multiplier_low (1'b0),
     .negate         (1'b0),
+    .digits         ('0),
     .rows           (booth_rows),
     .last_hot       (last_hot)
   );

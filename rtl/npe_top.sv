@@ -209,9 +209,9 @@ module npe_top
   logic [1:0] ctx_pattern;
   logic [NTILES-1:0][FACTOR_W-1:0] ctx_rdata;
   logic [NTILES-1:0][FACTOR_W-1:0] ctx_wdata;
-  logic ctx_ram_ce;
-  logic ctx_ram_we;
-  logic [5:0] ctx_ram_addr;
+  logic [NTILES-1:0] ctx_ram_ce;
+  logic [NTILES-1:0] ctx_ram_we;
+  logic [NTILES-1:0][5:0] ctx_ram_addr;
   logic [NTILES-1:0][255:0] ctx_ram_word;
   logic [NTILES-1:0][FACTOR_W-1:0] ctx_ram_rdata;
 
@@ -263,65 +263,65 @@ module npe_top
 
   npe_sram_64x256 u_ctx_ram0 (
     .clk   (clk),
-    .ce    (ctx_ram_ce),
-    .we    (ctx_ram_we),
-    .addr  (ctx_ram_addr),
+    .ce    (ctx_ram_ce[0]),
+    .we    (ctx_ram_we[0]),
+    .addr  (ctx_ram_addr[0]),
     .wdata ({{(256 - FACTOR_W){1'b0}}, ctx_wdata[0]}),
     .rdata (ctx_ram_word[0])
   );
   npe_sram_64x256 u_ctx_ram1 (
     .clk   (clk),
-    .ce    (ctx_ram_ce),
-    .we    (ctx_ram_we),
-    .addr  (ctx_ram_addr),
+    .ce    (ctx_ram_ce[1]),
+    .we    (ctx_ram_we[1]),
+    .addr  (ctx_ram_addr[1]),
     .wdata ({{(256 - FACTOR_W){1'b0}}, ctx_wdata[1]}),
     .rdata (ctx_ram_word[1])
   );
   npe_sram_64x256 u_ctx_ram2 (
     .clk   (clk),
-    .ce    (ctx_ram_ce),
-    .we    (ctx_ram_we),
-    .addr  (ctx_ram_addr),
+    .ce    (ctx_ram_ce[2]),
+    .we    (ctx_ram_we[2]),
+    .addr  (ctx_ram_addr[2]),
     .wdata ({{(256 - FACTOR_W){1'b0}}, ctx_wdata[2]}),
     .rdata (ctx_ram_word[2])
   );
   npe_sram_64x256 u_ctx_ram3 (
     .clk   (clk),
-    .ce    (ctx_ram_ce),
-    .we    (ctx_ram_we),
-    .addr  (ctx_ram_addr),
+    .ce    (ctx_ram_ce[3]),
+    .we    (ctx_ram_we[3]),
+    .addr  (ctx_ram_addr[3]),
     .wdata ({{(256 - FACTOR_W){1'b0}}, ctx_wdata[3]}),
     .rdata (ctx_ram_word[3])
   );
   npe_sram_64x256 u_ctx_ram4 (
     .clk   (clk),
-    .ce    (ctx_ram_ce),
-    .we    (ctx_ram_we),
-    .addr  (ctx_ram_addr),
+    .ce    (ctx_ram_ce[4]),
+    .we    (ctx_ram_we[4]),
+    .addr  (ctx_ram_addr[4]),
     .wdata ({{(256 - FACTOR_W){1'b0}}, ctx_wdata[4]}),
     .rdata (ctx_ram_word[4])
   );
   npe_sram_64x256 u_ctx_ram5 (
     .clk   (clk),
-    .ce    (ctx_ram_ce),
-    .we    (ctx_ram_we),
-    .addr  (ctx_ram_addr),
+    .ce    (ctx_ram_ce[5]),
+    .we    (ctx_ram_we[5]),
+    .addr  (ctx_ram_addr[5]),
     .wdata ({{(256 - FACTOR_W){1'b0}}, ctx_wdata[5]}),
     .rdata (ctx_ram_word[5])
   );
   npe_sram_64x256 u_ctx_ram6 (
     .clk   (clk),
-    .ce    (ctx_ram_ce),
-    .we    (ctx_ram_we),
-    .addr  (ctx_ram_addr),
+    .ce    (ctx_ram_ce[6]),
+    .we    (ctx_ram_we[6]),
+    .addr  (ctx_ram_addr[6]),
     .wdata ({{(256 - FACTOR_W){1'b0}}, ctx_wdata[6]}),
     .rdata (ctx_ram_word[6])
   );
   npe_sram_64x256 u_ctx_ram7 (
     .clk   (clk),
-    .ce    (ctx_ram_ce),
-    .we    (ctx_ram_we),
-    .addr  (ctx_ram_addr),
+    .ce    (ctx_ram_ce[7]),
+    .we    (ctx_ram_we[7]),
+    .addr  (ctx_ram_addr[7]),
     .wdata ({{(256 - FACTOR_W){1'b0}}, ctx_wdata[7]}),
     .rdata (ctx_ram_word[7])
   );
