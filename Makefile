@@ -70,3 +70,14 @@ model-test:
 ci: model-test signoff-ci-npe_tile signoff-ci-npe_top ci-flow equiv-tile floorplan-check-tile early-tile early-top
 
 .PHONY: floorplan-check-tile floorplan-check-top model-test early-tile early-top ci
+
+# README picture: the placed top, reduced; committed with this rule as its generator
+doc/images/npe_top_placed.png: $(TOP)/place.png
+	convert $< -resize 720x -strip $@
+
+doc/images/npe_tile_placed.png: $(TILE)/place.png
+	convert $< -resize 360x -strip $@
+
+pictures: doc/images/npe_top_placed.png doc/images/npe_tile_placed.png
+
+.PHONY: pictures
