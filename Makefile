@@ -1,6 +1,7 @@
 # Wroxham-NPE build; the tool commands stand in tools/flow.mk
 
 BUILD ?= build
+export FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
 
 # RTL of each level, in the order that its design file lists it
@@ -33,6 +34,7 @@ ci-flow: $(TILE)/checks.ok
 
 # each layout stage also writes its DEF
 $(BUILD)/%/global_place.def: $(BUILD)/%/global_place.odb ;
+$(BUILD)/%/global_place.v: $(BUILD)/%/global_place.odb ;
 $(BUILD)/%/place.def: $(BUILD)/%/place.odb ;
 
 # floorplan and scan targets on the placed tile, and once on a bad input, which must fail
@@ -53,8 +55,11 @@ floorplan-check-top: $(TOP)/place.def
 SIGNOFF ?= signoff
 SIGNOFF_CI_CHECKS ?= lock,design,bench
 
-signoff-ci-%:
-	$(SIGNOFF) run signoff/$*.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci-$*
+signoff-ci-tile:
+	$(SIGNOFF) run signoff/npe_tile.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci-npe_tile
+
+signoff-ci-top:
+	$(SIGNOFF) run signoff/npe_top.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci-npe_top
 
 # constraints and taps before routing: the tile on its placed DEF, the top on its netlist
 early-tile: $(TILE)/global_place.def
@@ -67,9 +72,9 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
 # the landing checks
-ci: model-test signoff-ci-npe_tile signoff-ci-npe_top ci-flow equiv-tile floorplan-check-tile early-tile early-top
+ci: model-test signoff-ci-tile signoff-ci-top ci-flow equiv-tile floorplan-check-tile early-tile early-top
 
-.PHONY: floorplan-check-tile floorplan-check-top model-test early-tile early-top ci
+.PHONY: floorplan-check-tile floorplan-check-top signoff-ci-tile signoff-ci-top model-test early-tile early-top ci
 
 # README picture: the placed top, reduced; committed with this rule as its generator
 doc/images/npe_top_placed.png: $(TOP)/place.png

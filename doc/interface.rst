@@ -295,6 +295,12 @@ Each update leaves once, as a one-cycle pulse of ``det_tap_valid[l]`` with the
 ``det_tap_coef[24l +: 24]``. Tap ``w_j`` is signed with 10 fraction bits. A lane
 carries at most one update per cycle, and a tile at most one every four cycles.
 
+Each tile owns one slot in four on its lane, set by its column. With ``r`` the
+first cycle in which ``rst_n`` is high after a main reset, an update of a tile in
+column ``c`` leaves only in cycles ``r + 3 + c + 4m``, which is one cycle plus
+the column after an issue cycle of the tiles. The four tiles of a lane therefore
+never compete for a cycle.
+
 The updates of one pattern leave in issue order, which is the order of their
 samples. The order across patterns depends on the tiles' issue cycles and their
 slots on the tap bus, and it is free. The latency from a decision to its taps
@@ -425,8 +431,10 @@ Configuration timing
 
 The configuration registers reach the main domain as one bundle, as the staged
 configuration, within three ring cycles (60 ns) of the byte 3 that wrote them,
-or within six ring cycles (120 ns) when they wait for a transfer in flight. The
-active configuration then changes as follows.
+or within six ring cycles (120 ns) when they wait for a transfer in flight. A
+transfer starts only for a ring write and for the resend after ``rst_n``, so a
+write that comes at least 120 ns after the previous write and after that resend
+finds none in flight. The active configuration then changes as follows.
 
 * The enable follows the staged enable in the next cycle.
 * ``k``, ``delta`` and the targets copy from the staged values in every cycle in
@@ -584,7 +592,8 @@ are ignored and not counted.
 An issued vector takes ``k`` from ``cfg_forget_k`` as registered in its issue
 cycle. Its update reads row 0 in the issue cycle and writes row 2 back 50
 cycles later. Its taps leave on ``tap_*`` at a fixed latency from the issue
-cycle, which the RTL fixes at ... cycles (to be entered from the RTL).
+cycle: 43 cycles, so ``tap_valid`` rises in cycle ``t + 43`` for a vector issued
+in cycle ``t``.
 
 Context port
 ------------
@@ -616,16 +625,16 @@ Scan
 clock edge, at up to 100 MHz on both clocks, and every scan port has half the
 shift period. In ``scan_mode`` the synchronized resets are inactive. The
 ``SCAN_CHAINS = 8 * TILE_CHAINS + TOP_CHAINS + RING_CHAINS`` chains are ordered
-on ``scan_in`` and ``scan_out`` as follows, with ``TILE_CHAINS = 5``,
-``TOP_CHAINS = 3`` and ``RING_CHAINS = 1`` until the first synthesis count
-confirms them.
+on ``scan_in`` and ``scan_out`` as follows, with ``TILE_CHAINS = 6``,
+``TOP_CHAINS = 3`` and ``RING_CHAINS = 1`` (52 chains), set from the first
+synthesis count.
 
 =======================================  ==============================  ============
 Bits                                     Chains                          Clock
 =======================================  ==============================  ============
-``[5i +: 5]`` for tile ``i`` (0 to 7)    Chains of tile ``u_tile<i>``    ``clk``
-``[40 +: 3]``                            Top main-domain chains          ``clk``
-``[43]``                                 Ring-domain chain               ``ring_clk``
+``[6i +: 6]`` for tile ``i`` (0 to 7)    Chains of tile ``u_tile<i>``    ``clk``
+``[48 +: 3]``                            Top main-domain chains          ``clk``
+``[51]``                                 Ring-domain chain               ``ring_clk``
 =======================================  ==============================  ============
 
 Where requests meet

@@ -341,7 +341,8 @@ The requirements planned three taps and accept two to three at the same
 throughput. With W = 16, three taps cannot meet the 56-cycle limit, so
 ``ORDER = 2``. This is the outcome of finding B3 of the design review. The RTL
 stays generic in ``ORDER`` where that is natural. The first synthesis gives a
-row operation of ... stages at ... ps of slack; see the runs table.
+row operation of 15 stages between the read and the write-back; placed at SS
+its worst stage has +7.0 ps of slack (run 04 in the runs table).
 
 Same-pattern interlock and bypass
 ---------------------------------
@@ -399,8 +400,7 @@ for ``c`` and ``s``, so the back-substitution needs only multiplies and adds.
 
 The tile sends one ``tap_valid`` pulse per update with ``tap_pattern`` and
 ``tap_coef``, at a fixed latency from the issue cycle. The RTL fixes this
-latency at ... cycles (to be entered from the RTL). The bench does not depend on
-it.
+latency at 43 cycles. The bench does not depend on it.
 
 Context port and reset
 ----------------------
@@ -502,7 +502,8 @@ The forget run and the model's tests check these widths at ``k = 2`` and
 at -2048 or 2047) saturates no entry. With an order-2 autoregressive noise
 (coefficients 0.5 and -0.3), every tap over the second half of the run stays
 within 6 LSBs (6/1024) of floating-point QR-RLS on the same noise. The model's
-tests give a largest difference of ... LSBs; see the runs table.
+tests, as run at their first commit, gave a largest difference of about 0.6 LSB
+at ``k = 2`` and 3.7 LSBs at ``k = 10``.
 
 The top
 =======
@@ -747,9 +748,9 @@ No chain mixes the two clock domains or ends on a synchronizer first stage.
 Each tile has ``TILE_CHAINS`` chains of its own, which run straight to top
 ports, and the top has ``TOP_CHAINS`` main-domain chains and ``RING_CHAINS``
 ring-domain chains. A chain holds at most about 1,200 flops. The package
-constants are set from the first synthesis count and are now 5, 3 and 1 (44
-chains). The first synthesis gives ... flops in the tile and ... at the top; see
-the runs table. ``scan_mode`` is static in test and ``scan_en`` selects shift,
+constants are set from the first synthesis count and are now 6, 3 and 1 (52
+chains). The first synthesis gave 6,557 flops in the tile, so six chains of
+about 1,100, and 2,089 at the top (run 01 in the runs table). ``scan_mode`` is static in test and ``scan_en`` selects shift,
 at 100 MHz on both clocks.
 
 Clock gates are ICG cells (``ICGx2_ASAP7_75t_R``) behind the wrapper
@@ -771,7 +772,9 @@ the core about 5,540 um2, a square of about 75 um. The floorplan script sets
 the core on whole rows (0.27 um) and sites (0.054 um) inside a margin of four
 rows, and counts every flop at the area of its scan flop. The outline is derived
 again from the first synthesis and frozen at RTL freeze. The first synthesis
-gives ... um2 of cell area and a core of ... um; see the runs table.
+gave 5,188 um2 of cell area at synthesis and, with the scan flops in, a core
+of 105.6 x 105.8 um at 52.8% (run 04 in the runs table), not the 75 um of the
+estimate.
 
 The vector, tap, clock, reset, configuration, status and scan pins are on the
 edge that faces the central channel, with the clock pin at the middle of that
