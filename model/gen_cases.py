@@ -5,6 +5,7 @@ import argparse
 import os
 import random
 import sys
+from math import isqrt
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import npe_model as model
@@ -50,6 +51,7 @@ class Schedule:
         self.length = length
         self.cycles = [dict() for _ in range(length)]
         self.ring = []
+        self.pair_samples = {}
 
     def put(self, cycle, **fields):
         if cycle >= self.length:
@@ -124,6 +126,7 @@ def send_stream(schedule, channel, stream, bits, samples, decisions, heads=None,
             continue
         schedule.put(cycle, dec_valid=1, dec_first=int(dec_marked and i == 0), dec_stream=stream,
                      dec_bits=(bits[2 * i], bits[2 * i + 1]))
+        schedule.pair_samples[cycle] = (samples[i], samples[i - 1] if i > 0 else None)
 
 
 def de_bruijn(order=5):
@@ -161,6 +164,127 @@ def configuration(enable=1, k=6, delta=64, target=(0, 0, 0)):
 TARGET = (120, 70, -25)
 
 
+# square-root ties
+
+class TracingTile(model.Tile):
+    """A tile that logs the row-0 diagonal and k of every vector that it issues."""
+
+    def __init__(self, index, trace):
+        self.trace = trace
+        super().__init__(index)
+
+    def issue(self, cycle, k, events):
+        diagonals = [factor[0][0] for factor in self.factors]
+        vector, taps = super().issue(cycle, k, events)
+        if vector is not None:
+            self.trace.append((vector, diagonals[vector.local], k))
+        return vector, taps
+
+
+def trace_run(schedule):
+    top = model.Top(schedule.config, schedule.ring)
+    top.trace = []
+    top.tiles = [TracingTile(index, top.trace) for index in range(model.NTILES)]
+    top.reset_state()
+    for word in schedule.words():
+        top.step(model.Inputs(word))
+    top.drain()
+    return top
+
+
+def rotation(a, x, k, dh_error=0):
+    """dh, c and s of the boundary unit (steps 1 to 5), with an error added to dh."""
+    magnitude = a | abs(x)
+    p = magnitude.bit_length() - 1
+    ah = a >> (p - 15) if p >= 15 else a << (15 - p)
+    xh = x >> (p - 15) if p >= 15 else x << (15 - p)
+    square = ah * ah
+    dh = square - (square >> k) + xh * xh + dh_error
+    rh = model.sqrt_rhu(dh)
+    ab = model.rhu(ah * model.BETA[k], 17)
+    c = min(model.COEF_ONE, model.div(ab << 13, rh))
+    s = max(-8192, min(8191, model.div(xh << 13, rh)))
+    return dh, c, s
+
+
+def tie_offset(a, x, k):
+    """How far dh lies above the nearest value at which SQRT rounds up, if the step down to it
+    changes c or s, else None."""
+    if a | abs(x) == 0:
+        return None
+    dh, c, s = rotation(a, x, k)
+    root = isqrt(dh)
+    offset = dh - (root * root + root + 1)
+    if offset < 0 or rotation(a, x, k, -offset - 1)[1:] == (c, s):
+        return None
+    return offset
+
+
+# A tuned dh lies less than this above a round-up point of SQRT, so that an error of this size
+# in dh or in its squares moves rh down by one, and c or s with it.
+TIE_WINDOW = 1 << 8
+
+
+def tune_root_ties(schedule, per_tile):
+    """Move single samples so that row 0 of some vectors of each tile has its dh just above a
+    round-up point of SQRT, where one LSB less of rh changes c or s.
+
+    Sample n - 1 is x_0 of vector n and otherwise reaches only vectors n - 1 and n + 1, so a
+    change is safe when no vector tuned later belongs to one of their three patterns. Each pass
+    works on one trace, so it also skips patterns that its own changes have reached.
+    """
+    tuned = []
+    counts = [0] * model.NTILES
+    for _ in range(per_tile):
+        top = trace_run(schedule)
+        neighbours = {}
+        for index, vector in enumerate(top.vectors):
+            around = top.vectors[max(0, index - 1):index + 2]
+            neighbours[(vector.cycle, vector.lane)] = {other.pattern for other in around}
+        changed = set()
+        for vector, diagonal, k in top.trace:
+            key = (vector.cycle, vector.lane)
+            if counts[vector.tile] >= per_tile or vector.pattern in changed:
+                continue
+            affected = neighbours[key]
+            if any(pattern in affected and later >= key for later, pattern in tuned):
+                continue
+            pair = schedule.pair_samples.get(vector.cycle)
+            if pair is None or pair[1 - vector.lane] is None:
+                continue
+            cycle = pair[1 - vector.lane]
+            half = 1 - vector.lane
+            samples = list(schedule.cycles[cycle]["samples"])
+            if abs(vector.noise[0]) >= (1 << (model.NOISE_BITS - 1)) - 1:
+                continue
+            response = samples[half] - vector.noise[0]
+            low = max(-(1 << (model.NOISE_BITS - 1)), -(1 << (model.SAMPLE_BITS - 1)) - response)
+            high = min((1 << (model.NOISE_BITS - 1)) - 1, (1 << (model.SAMPLE_BITS - 1)) - 1 - response)
+            best = None
+            for noise in range(low, high + 1):
+                offset = tie_offset(diagonal, noise << model.ENTRY_FRACTION, k)
+                if offset is not None and (best is None or offset < best[0]):
+                    best = (offset, noise)
+            if best is None or best[0] >= TIE_WINDOW:
+                continue
+            samples[half] = best[1] + response
+            schedule.cycles[cycle]["samples"] = tuple(samples)
+            tuned.append((key, vector.pattern))
+            changed |= affected
+            counts[vector.tile] += 1
+
+    # every tie must hold in the final run
+    top = trace_run(schedule)
+    keys = {key for key, _ in tuned}
+    held = 0
+    for vector, diagonal, k in top.trace:
+        if (vector.cycle, vector.lane) in keys:
+            offset = tie_offset(diagonal, vector.noise[0] << model.ENTRY_FRACTION, k)
+            held += offset is not None and offset < TIE_WINDOW
+    if held != len(tuned):
+        raise ValueError(f"{schedule.name}: {len(tuned) - held} of {len(tuned)} square-root ties lost")
+
+
 def channel_for(seed, target=TARGET, sigma=40.0, transition_sigma=70.0):
     return Channel(seed, target, sigma, transition_sigma)
 
@@ -191,6 +315,7 @@ def run_random():
     samples = sample_cycles(start, pairs)
     decisions = decision_cycles(samples, lag)
     send_stream(schedule, channel_for(203), 1, random_bits(rng, 2 * pairs), samples, decisions)
+    tune_root_ties(schedule, 6)
     schedule.steady = (decisions[0] + STEADY_WARMUP, decisions[-1])
     return schedule
 
@@ -220,7 +345,7 @@ def run_bypass():
 
 def run_lags():
     rng = random.Random(404)
-    schedule = Schedule("lags", configuration(target=TARGET), 3000)
+    schedule = Schedule("lags", configuration(k=8, target=TARGET), 3000)
     schedule.reset(0)
     bits = random_bits(rng, 2 * 3000)
 
@@ -438,7 +563,7 @@ def run_drops():
 
 def run_streams():
     rng = random.Random(1212)
-    schedule = Schedule("streams", configuration(target=TARGET), 3000)
+    schedule = Schedule("streams", configuration(k=9, target=TARGET), 3000)
     schedule.reset(0)
     channel = channel_for(1213)
     cycle = FIRST_STREAM_CYCLE

@@ -350,6 +350,8 @@ module npe_tb;
   longint updates_seen = 0;
   longint tile_last_update [8] = '{default: -100};
   longint updates_since_reset = 0;
+  bit     free_updates = 0;
+  int     free_updates_seen = 0;
   byte    window_updates [MAX_STIM + MAX_TAIL];
 
   task automatic observe_update(input int lane, input logic [4:0] pattern,
@@ -370,6 +372,16 @@ module npe_tb;
       fail($sformatf("tile %0d sends updates %0d cycles apart", pattern[4:2],
                      clk_count - tile_last_update[pattern[4:2]]));
     tile_last_update[pattern[4:2]] = clk_count;
+
+    // tap slot of the tile's column, cycles r + 3 + column + 4m
+    if ((cycles_since_reset - 4 - int'(pattern[3:2])) % 4 != 0)
+      fail($sformatf("update for pattern %0d in cycle r + %0d, outside the slots of column %0d",
+                     pattern, cycles_since_reset - 1, pattern[3:2]));
+
+    if (free_updates) begin
+      free_updates_seen++;
+      return;
+    end
 
     index = pattern_head[pattern];
     if (index < 0) begin
@@ -1002,6 +1014,80 @@ module npe_tb;
     $display("FIGURE window_end_ns %0.1f", window_start_time + (start + length) * clk_period);
   endtask
 
+  // Enable timing after the case. A CONTROL write with no transfer in flight reaches the
+  // staged configuration within 60 ns of its byte 3 and the active enable one cycle later,
+  // so a decision in the cycle after that forms vectors exactly when the new enable is 1.
+  // Each pair of writes starts one ring cycle later than the last, to vary the phase.
+  localparam int ENABLE_STEPS = 8;
+  localparam real STAGED_NS = 60.0;
+
+  task automatic drive_pair(input bit first);
+    @(negedge clk);
+    det_smp_valid = 1'b1;
+    det_smp_first = first;
+    det_smp_stream = 3'd7;
+    det_smp_data = 20'($urandom);
+    @(negedge clk);
+    drive_idle();
+  endtask
+
+  task automatic drive_decision(input bit first);
+    @(negedge clk);
+    det_dec_valid = 1'b1;
+    det_dec_first = first;
+    det_dec_stream = 3'd7;
+    det_dec_bits = 2'($urandom);
+    @(negedge clk);
+    drive_idle();
+  endtask
+
+  task automatic enable_timing_checks();
+    realtime byte3_time;
+    realtime first_edge;
+    int      updates_before;
+    bit      enable;
+
+    // Updates from here on are counted, not matched.
+    free_updates = 1;
+    ring_acquire();
+    ring_write(CONTROL, 16'h0000);
+    ring_release();
+    repeat (10)
+      @(negedge ring_clk);
+
+    // a new stream whose samples 0 to 3 are decided while disabled
+    drive_pair(1);
+    drive_pair(0);
+    drive_decision(1);
+    drive_decision(0);
+
+    for (int step = 0; step < ENABLE_STEPS; step++) begin
+      enable = (step % 2 == 0);
+      ring_acquire();
+      repeat (step / 2)
+        @(negedge ring_clk);
+      ring_write(CONTROL, 16'(enable));
+      ring_release();
+
+      // ring_write ends one ring period and a high phase after the edge that took byte 3
+      byte3_time = $realtime - ring_period - ring_high;
+      first_edge = byte3_time + STAGED_NS + 2.0 * clk_period;
+
+      // one pair, decided at the first clk edge at or after first_edge
+      while ($realtime + 3.5 * clk_period < first_edge)
+        @(negedge clk);
+      updates_before = free_updates_seen;
+      drive_pair(0);
+      drive_decision(0);
+      repeat (100)
+        @(negedge clk);
+      if (free_updates_seen - updates_before != (enable ? 2 : 0))
+        fail($sformatf("CONTROL write of %0d: a decision %0.1f ns after byte 3 gave %0d updates",
+                       enable, first_edge - byte3_time, free_updates_seen - updates_before));
+    end
+    free_updates = 0;
+  endtask
+
   task automatic finish_run();
     int drain;
 
@@ -1048,6 +1134,8 @@ module npe_tb;
                    first_frames));
     if (test_name == "workload")
       workload_figures();
+    if (test_name == "ring")
+      enable_timing_checks();
     $display("FIGURE cycles %0d", stim_cycles);
     end_run();
   endtask
