@@ -96,7 +96,7 @@ their results.
      - A head switch had no position in the delayed streams. At a lag of 480 cycles, old-head decisions arriving after ``det_head_busy`` fell would train the new head with about 760 vectors.
      - Serious
      - The switch is defined by sample position. The new head's first pair carries the mark, the switch starts when the feeder reaches that pair, and vectors from it on are dropped and counted until the switch ends.
-     - head (switch requests at a lag of 40 cycles with old-head pairs still parked, a request while busy, SRAM contents and taps against the model)
+     - head (switch requests at a lag of 480 cycles with up to 480 old-head pairs still parked, a request while busy, SRAM contents and taps against the model)
    * - C3
      - A receiver's own reset replays an old transfer. After an odd number of ring writes, ``rst_n`` alone returns the main side's last-seen toggle to 0 while the ring toggle stays 1, and the held data is captured again.
      - Serious

@@ -396,10 +396,11 @@ def set_columns(bits, pair, lane0_column, lane1_column):
 
 def run_head():
     rng = random.Random(505)
-    schedule = Schedule("head", configuration(k=5, delta=160, target=TARGET), 2500)
+    # At the longest lag, up to 480 old-head pairs are still parked when a switch is asked for.
+    schedule = Schedule("head", configuration(k=5, delta=160, target=TARGET), 3900)
     schedule.reset(0)
     start = FIRST_STREAM_CYCLE
-    lag = 40
+    lag = 480
     pairs = schedule.length - start - lag - 4
     bits = random_bits(rng, 2 * pairs)
 
