@@ -84,7 +84,7 @@
    "+test=ring",
    "+test=rst_main",
    "+test=rst_ring",
-   "+test=rst_both",
+   "+test=rst_both +verilator+rand+reset+2 +verilator+seed+7",
    "+test=forget",
    "+test=drops",
    "+test=streams"

@@ -548,11 +548,20 @@ module npe_feeder
     end
   end
 
+  // The checks wait for the first reset: from a random start the state before it means nothing.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A read may push a pending write back by one cycle, never twice, and a bank's next word never
   // finds its write still pending. Together these keep every bank at one request a cycle.
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_request[0] && buffer_valid[0] && !ram_we[0]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_request[1] && buffer_valid[1] && !ram_we[1]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(buffer_load[0] && buffer_valid[0] && !ram_we[0]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(buffer_load[1] && buffer_valid[1] && !ram_we[1]));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(read_request[0] && buffer_valid[0] && !ram_we[0]));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(read_request[1] && buffer_valid[1] && !ram_we[1]));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(buffer_load[0] && buffer_valid[0] && !ram_we[0]));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(buffer_load[1] && buffer_valid[1] && !ram_we[1]));
 
 endmodule

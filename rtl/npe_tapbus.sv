@@ -56,6 +56,15 @@ module npe_tapbus
     );
   end
 
+  // The checks wait for the first reset: from a random start the state before it means nothing.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // lanes, from the far column towards the detector
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic [NCOLUMNS-1:0] station_valid;
@@ -88,7 +97,7 @@ module npe_tapbus
       );
 
       // a tile sends at most one update in four cycles, so its holding register is free
-      assert property (@(posedge clk) disable iff (!rst_n) !(tap_valid[TILE] && hold_valid[TILE] && !insert));
+      assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(tap_valid[TILE] && hold_valid[TILE] && !insert));
     end
 
     always_ff @(posedge clk) begin
