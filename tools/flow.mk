@@ -1,13 +1,19 @@
 # Tool commands of the flow. The Makefile names the targets; this file says which program runs
 # each step: gatesyn for synthesis, laypnr for layout, eqcheck for equivalence, openroad for
-# pictures.
+# pictures and parasitic estimates, sta for flat timing.
 
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
 OPENROAD ?= openroad
+STA ?= sta
+
+# flat timing of both levels: the timer runs the sessions, OpenROAD estimates placed parasitics
+FLAT_TIMER := $(STA) -no_splash -threads 4 -exit
+FLAT_ESTIMATOR := $(OPENROAD) -no_splash -threads 4 -exit
 
 FLOW_COMMON := flow/common/setup.tcl flow/common/platform.tcl
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 comma := ,
 space := $() $()
 
@@ -16,7 +22,7 @@ define layout_stage
 	@mkdir -p $(BUILD)/$(1)
 	@echo "== $(1) $(3)"
 	@start=$$(date +%s); \
-	if DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) $(4) $(LAYPNR) -exit $(2) > $(BUILD)/$(1)/$(3).log 2>&1; \
+	if DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(4) $(LAYPNR) -exit $(2) > $(BUILD)/$(1)/$(3).log 2>&1; \
 	then echo "   $(3) done in $$(( $$(date +%s) - start )) s"; \
 	else tail -25 $(BUILD)/$(1)/$(3).log; echo "   $(3) failed, see $(BUILD)/$(1)/$(3).log"; exit 1; fi
 endef
@@ -47,6 +53,51 @@ $(BUILD)/%/global_place.odb: $(BUILD)/%/scan.odb flow/common/global_place.tcl fl
 $(BUILD)/%/place.odb: $(BUILD)/%/global_place.odb flow/common/detail_place.tcl flow/common/report_timing.tcl
 	$(call layout_stage,$*,flow/common/detail_place.tcl,detail_place)
 
+# clock tree and routing, timed at SS and FF
+LATE_STAGE_COMMON := flow/common/corners.tcl flow/common/report_stage.tcl
+
+$(BUILD)/%/cts.odb: $(BUILD)/%/place.odb flow/common/cts.tcl flow/%/cts_settings.tcl $(LATE_STAGE_COMMON) $(LAYOUT_HOOKS)
+	$(call layout_stage,$*,flow/common/cts.tcl,cts)
+
+$(BUILD)/%/global_route.odb: $(BUILD)/%/cts.odb flow/common/global_route.tcl flow/%/route_settings.tcl $(LATE_STAGE_COMMON)
+	$(call layout_stage,$*,flow/common/global_route.tcl,global_route)
+
+$(BUILD)/%/detail_route.odb: $(BUILD)/%/global_route.odb flow/common/detail_route.tcl
+	$(call layout_stage,$*,flow/common/detail_route.tcl,detail_route)
+
+$(BUILD)/%/final.odb: $(BUILD)/%/detail_route.odb flow/common/final.tcl flow/%/route_settings.tcl $(LATE_STAGE_COMMON)
+	$(call layout_stage,$*,flow/common/final.tcl,final)
+
+$(BUILD)/%/final.def: $(BUILD)/%/final.odb ;
+$(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
+
+# GDS: the final DEF with the cells' layouts, merged by KLayout
+PYTHON_EXE ?= python3
+CELL_LEFS := $(shell echo 'source flow/common/platform.tcl; puts "$$tech_lef $$cell_lefs"' | tclsh)
+CELL_GDS := $(shell echo 'source flow/common/platform.tcl; puts [lmap vt $$vt_flavours { string cat $$asap7_dir/gds/asap7sc7p5t_28_ $$vt _220121a.gds }]' | tclsh)
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/common/gds.py
+	@echo "== $* gds"
+	@start=$$(date +%s); \
+	if $(PYTHON_EXE) flow/common/gds.py --def $< --top $* --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --gds ,$(CELL_GDS)) -o $@ > $(@D)/gds.log 2>&1; \
+	then echo "   gds done in $$(( $$(date +%s) - start )) s"; \
+	else tail -20 $(@D)/gds.log; echo "   gds failed, see $(@D)/gds.log"; rm -f $@; exit 1; fi
+
+# top clock tree and routing, timed at the slow and fast corners
+TOP_STAGE_COMMON := $(FLOW_COMMON) flow/npe_top/corners.tcl constraints/npe_top.func.sdc $(LAYOUT_HOOKS)
+
+$(BUILD)/npe_top/cts.odb: $(BUILD)/npe_top/place.odb flow/npe_top/cts.tcl flow/npe_top/cts_settings.tcl $(TOP_STAGE_COMMON)
+	$(call layout_stage,npe_top,flow/npe_top/cts.tcl,cts)
+
+$(BUILD)/npe_top/global_route.odb: $(BUILD)/npe_top/cts.odb flow/npe_top/global_route.tcl flow/npe_top/route_settings.tcl \
+  $(TOP_STAGE_COMMON)
+	$(call layout_stage,npe_top,flow/npe_top/global_route.tcl,global_route)
+
+$(BUILD)/npe_top/final.odb: $(BUILD)/npe_top/global_route.odb flow/npe_top/detail_route.tcl flow/npe_top/route_settings.tcl \
+  $(TOP_STAGE_COMMON)
+	$(call layout_stage,npe_top,flow/npe_top/detail_route.tcl,detail_route)
+
 # checks on a stage's database, one session for each mode
 $(BUILD)/%/checks.ok: $(BUILD)/%/global_place.odb flow/common/checks.tcl constraints/%.func.sdc constraints/%.shift.sdc
 	$(call layout_stage,$*,flow/common/checks.tcl,checks_func,MODE=func STAGE=global_place)
@@ -54,7 +105,7 @@ $(BUILD)/%/checks.ok: $(BUILD)/%/global_place.odb flow/common/checks.tcl constra
 	@touch $@
 
 # tile abstract and timing views, one session for each corner
-$(BUILD)/npe_tile/views/npe_tile.lef: $(BUILD)/npe_tile/place.odb flow/npe_tile/views.tcl constraints/npe_tile.func.sdc
+$(BUILD)/npe_tile/views/npe_tile.lef: $(BUILD)/npe_tile/final.odb flow/npe_tile/views.tcl constraints/npe_tile.func.sdc
 	@mkdir -p $(@D)
 	$(call layout_stage,npe_tile,flow/npe_tile/views.tcl,views_SS,CORNER=SS)
 	$(call layout_stage,npe_tile,flow/npe_tile/views.tcl,views_TT,CORNER=TT)

@@ -60,3 +60,41 @@ $(BENCH_RUNS:%=bench-verilator-%): bench-verilator-%: $(BENCH_DIR)/verilator/V$(
 	$< +test=$* $(VERILATOR_START_$*) +period_ns=$(BENCH_PERIOD_NS) \
 	  > $(BENCH_DIR)/verilator/$*.log 2>&1; \
 	$(call bench_verdict,$(BENCH_DIR)/verilator/$*.log,$*)
+
+# Scan shift through every chain of a netlist, in Verilator with the kit's cell models
+SCAN_FLUSH_SIMULATOR := $(VERILATOR) --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --x-initial unique
+
+# Four-state reset run of the RTL top in Poppy: both resets at their minimum length from an
+# unknown start, then no control output may be unknown. The kit's cell models come last, since
+# they set a timescale of their own.
+RESET_X_DIR := $(BUILD)/reset_x
+RESET_X_SOURCES = $(call design_files,npe_top) rtl/models/fakeram_256x64.sv rtl/models/fakeram7_64x256.sv \
+  tests/reset_x_tb.sv
+
+# $(call reset_x_run,SOURCES,LOG)
+define reset_x_run
+$(POPPY) sim $(1) $(BENCH_CELLS) --top reset_x_tb --timescale 1ns/1ps --seed $(BENCH_SEED) > $(2) 2>&1
+endef
+
+.PHONY: reset-x reset-x-bad
+
+reset-x:
+	@mkdir -p $(RESET_X_DIR)
+	@echo "== reset from an unknown start (Poppy)"
+	@$(call reset_x_run,$(RESET_X_SOURCES),$(RESET_X_DIR)/reset_x.log); code=$$?; \
+	grep -h "^unknown before\|^resets released\|^RESET X" $(RESET_X_DIR)/reset_x.log; \
+	if [ $$code -eq 0 ] && tail -n 5 $(RESET_X_DIR)/reset_x.log | grep -q "^RESET X PASS"; then :; \
+	else echo "RESET X FAIL: see $(RESET_X_DIR)/reset_x.log"; exit 1; fi
+
+# The same run on a copy of the tap bus whose output stations keep no reset, which must fail.
+reset-x-bad:
+	@mkdir -p $(RESET_X_DIR)/bad
+	@sed -e "s/station_valid <= '0;/station_valid <= station_valid;/" \
+	  -e 's/station_valid <= arrive_valid;/station_valid <= station_valid ^ arrive_valid;/' \
+	  rtl/npe_tapbus.sv > $(RESET_X_DIR)/bad/npe_tapbus.sv
+	@! cmp -s rtl/npe_tapbus.sv $(RESET_X_DIR)/bad/npe_tapbus.sv || (echo "the bad copy did not change"; exit 1)
+	@echo "== reset from an unknown start, tap bus without its reset (Poppy)"
+	@if $(call reset_x_run,$(subst rtl/npe_tapbus.sv,$(RESET_X_DIR)/bad/npe_tapbus.sv,$(RESET_X_SOURCES)),$(RESET_X_DIR)/bad.log); \
+	then echo "the reset run passed a tap bus without reset"; exit 1; \
+	else grep -h "^RESET X\|control output unknown" $(RESET_X_DIR)/bad.log; echo "the reset run fails on a bad input, as it must"; fi
