@@ -10,7 +10,7 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 TILE := $(BUILD)/npe_tile
 TOP := $(BUILD)/npe_top
 
-.PHONY: synth-tile place-tile views-tile synth-top place-top ci-flow
+.PHONY: synth-tile place-tile route-tile views-tile synth-top place-top ci-flow
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -19,9 +19,13 @@ include tools/simulate.mk
 
 synth-tile: $(TILE)/synth.v
 place-tile: $(TILE)/place.odb $(TILE)/place.png
+route-tile: $(TILE)/final.def $(TILE)/final.v $(TILE)/final.gds
 views-tile: $(TILE)/views/npe_tile.lef
 synth-top: $(TOP)/synth.v
 place-top: $(TOP)/place.odb $(TOP)/place.png
+cts-top: $(TOP)/cts.odb
+route-top: $(TOP)/final.def $(TOP)/final.v $(TOP)/final.gds
+.PHONY: cts-top route-top
 
 $(TILE)/synth.v: designs/npe_tile.json $(call design_files,npe_tile)
 $(TOP)/synth.v: designs/npe_top.json $(call design_files,npe_top)
@@ -37,6 +41,20 @@ $(BUILD)/%/global_place.def: $(BUILD)/%/global_place.odb ;
 $(BUILD)/%/global_place.v: $(BUILD)/%/global_place.odb ;
 $(BUILD)/%/place.def: $(BUILD)/%/place.odb ;
 
+# top GDS: the routed DEF with the library cells, the SRAMs and the tile
+# The SRAM macros of the platform come without a layout, so they stay abstracts here.
+KLAYOUT ?= klayout
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+TOP_LEFS = $(shell echo 'source flow/common/platform.tcl; puts "$$tech_lef $$cell_lefs $$sram_lefs"' | tclsh) \
+  $(abspath $(TILE)/views/npe_tile.lef)
+TOP_CELL_GDS = $(foreach vt,L R,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds flow/npe_top/gds.py
+	@echo "== npe_top GDS"
+	@$(KLAYOUT) -b -r flow/npe_top/gds.py -rd def=$(TOP)/final.def -rd out=$@ -rd tech=$(ASAP7)/KLayout/asap7.lyt \
+	  -rd lefs="$(TOP_LEFS)" -rd gds="$(TOP_CELL_GDS)" -rd blocks="npe_tile=$(TILE)/final.gds" \
+	  -rd allow_empty='fakeram.*' > $(TOP)/gds.log 2>&1 || (tail -20 $(TOP)/gds.log; exit 1)
+
 # floorplan and scan targets on the placed tile, and once on a bad input, which must fail
 FLOORPLAN_CHECK := python3 flow/check_floorplan.py
 
@@ -50,6 +68,94 @@ floorplan-check-tile: $(TILE)/global_place.def
 floorplan-check-top: $(TOP)/place.def
 	$(FLOORPLAN_CHECK) npe_top $< --settings flow/npe_top/place_settings.tcl --lef $(TILE)/views/npe_tile.lef \
 	  --chains 4 --tile-chains 48
+
+# Project checks of what the sign-off command does not measure. Each runs on the routed level
+# once its final DEF exists, on the placed one until then, and once on a bad input, which must fail.
+level_stage = $(if $(wildcard $(BUILD)/$(1)/final.def),final,place)
+TILE_STAGE = $(call level_stage,npe_tile)
+TOP_STAGE = $(call level_stage,npe_top)
+PROJECT_CHECKS := flat-timing shares scan-flush-tile scan-flush-top reset-x
+BAD_INPUT_CHECKS := flat-timing-bad shares-bad scan-flush-bad reset-x-bad
+
+# flat timing: the sign-off runs' netlists and parasitics after routing, estimated ones before
+FLAT_STAGE = $(if $(wildcard $(TOP)/final.def),routed,placed)
+SIGNOFF_TILE_DIR ?= $(BUILD)/signoff/npe_tile
+SIGNOFF_TOP_DIR ?= $(BUILD)/signoff/npe_top
+FLAT_TIMING := python3 flow/flat_timing.py --timer "$(FLAT_TIMER)" --estimator "$(FLAT_ESTIMATOR)" --build $(BUILD) \
+  --signoff $(SIGNOFF_TILE_DIR) $(SIGNOFF_TOP_DIR)
+
+flat-timing:
+	$(FLAT_TIMING) $(FLAT_STAGE) --work $(BUILD)/flat_timing
+
+# A copy of the tile's parasitics loses its thousandth net, which must fail as unannotated.
+flat-timing-bad:
+	@mkdir -p $(BUILD)/flat_timing_bad
+	@if [ "$(FLAT_STAGE)" = routed ]; then cp $(SIGNOFF_TILE_DIR)/parasitics/SS.spef $(BUILD)/flat_timing_bad/tile.spef; \
+	else DESIGN=npe_tile DEF=$(TILE)/place.def SPEF=$(BUILD)/flat_timing_bad/tile.spef \
+	  $(FLAT_ESTIMATOR) flow/estimate_spef.tcl > $(BUILD)/flat_timing_bad/estimate.log 2>&1 || exit 1; fi
+	@awk '/^\*D_NET / && ++count == 1000 { skip = 1 } skip && /^\*END/ { skip = 0; next } !skip' \
+	  $(BUILD)/flat_timing_bad/tile.spef > $(BUILD)/flat_timing_bad/bad.spef
+	@! cmp -s $(BUILD)/flat_timing_bad/tile.spef $(BUILD)/flat_timing_bad/bad.spef || (echo "the bad copy did not change"; exit 1)
+	@if $(FLAT_TIMING) $(FLAT_STAGE) --work $(BUILD)/flat_timing_bad --modes func --corners SS \
+	  --tile-spef $(BUILD)/flat_timing_bad/bad.spef > $(BUILD)/flat_timing_bad/check.log; \
+	then echo "flat timing passed a tile net without parasitics"; exit 1; \
+	elif grep -q "miss: .*unannotated" $(BUILD)/flat_timing_bad/check.log; \
+	then grep -h "miss: .*unannotated\|^FLAT TIMING" $(BUILD)/flat_timing_bad/check.log; echo "flat timing fails on a bad input, as it must"; \
+	else cat $(BUILD)/flat_timing_bad/check.log; echo "flat timing failed, but not on the missing net"; exit 1; fi
+
+# SLVT and hold-buffer shares
+# The flow's record of hold cells, where it keeps one, is held to the name that the check counts.
+SHARES_CHECK := python3 flow/check_shares.py
+hold_record = $(if $(wildcard $(BUILD)/$(1)/hold_cells.txt),--hold-record $(BUILD)/$(1)/hold_cells.txt)
+
+shares:
+	@$(SHARES_CHECK) npe_tile $(TILE)/$(TILE_STAGE).def $(call hold_record,npe_tile); tile=$$?; \
+	$(SHARES_CHECK) npe_top $(TOP)/$(TOP_STAGE).def --lef $(TILE)/views/npe_tile.lef $(call hold_record,npe_top); top=$$?; \
+	[ $$tile -eq 0 ] && [ $$top -eq 0 ]
+
+# A copy of the tile with its RVT cells made SLVT and its buffers named as hold buffers.
+shares-bad:
+	@mkdir -p $(BUILD)/shares_bad
+	@awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && $$1 == "-" && $$3 ~ /^(BUF|HB)/ { $$2 = "hold" ++count } \
+	  inside { sub(/_ASAP7_75t_R /, "_ASAP7_75t_SL ") } { print }' $(TILE)/$(TILE_STAGE).def > $(BUILD)/shares_bad/npe_tile.def
+	@if $(SHARES_CHECK) npe_tile $(BUILD)/shares_bad/npe_tile.def > $(BUILD)/shares_bad/check.log; \
+	then echo "shares check passed a tile of SLVT cells"; exit 1; \
+	else grep -h "miss:\|^hold" $(BUILD)/shares_bad/check.log; echo "shares check fails on a bad input, as it must"; fi
+
+# scan shift through every chain
+# The top runs with each tile as a shift register of its traced chain lengths, since the tile
+# netlist has its own run; --link-tile links the tile netlists instead, at a far longer build.
+SCAN_FLUSH := python3 tests/scan_flush.py --verilator "$(SCAN_FLUSH_SIMULATOR)"
+
+scan-flush-tile:
+	$(SCAN_FLUSH) npe_tile $(TILE)/$(TILE_STAGE).v $(TILE)/$(TILE_STAGE).def --work $(BUILD)/scan_flush/npe_tile
+
+scan-flush-top:
+	$(SCAN_FLUSH) npe_top $(TOP)/$(TOP_STAGE).v $(TOP)/$(TOP_STAGE).def --tile-netlist $(TILE)/$(TILE_STAGE).v \
+	  --tile-def $(TILE)/$(TILE_STAGE).def --work $(BUILD)/scan_flush/npe_top
+
+# A copy of the tile netlist with the scan input of its first scan flop tied low, which breaks
+# that flop's chain while the DEF still traces it whole.
+scan-flush-bad:
+	@mkdir -p $(BUILD)/scan_flush/bad
+	@sed -e "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(TILE)/$(TILE_STAGE).v > $(BUILD)/scan_flush/bad/npe_tile.v
+	@! cmp -s $(TILE)/$(TILE_STAGE).v $(BUILD)/scan_flush/bad/npe_tile.v || (echo "the bad copy did not change"; exit 1)
+	@if $(SCAN_FLUSH) npe_tile $(BUILD)/scan_flush/bad/npe_tile.v $(TILE)/$(TILE_STAGE).def \
+	  --work $(BUILD)/scan_flush/bad > $(BUILD)/scan_flush/bad/check.log; \
+	then echo "scan flush passed a broken chain"; exit 1; \
+	else grep -h "miss:\|^SCAN FLUSH" $(BUILD)/scan_flush/bad/check.log; echo "scan flush fails on a bad input, as it must"; fi
+
+# every project check and every bad input, reporting all that fail
+project-checks:
+	@failed=""; \
+	for check in $(PROJECT_CHECKS) $(BAD_INPUT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "project checks failed:$$failed"; exit 1; fi; \
+	echo "project checks passed"
+
+.PHONY: $(PROJECT_CHECKS) $(BAD_INPUT_CHECKS) project-checks
 
 # function checks of the sign-off command, each level in its own folder
 SIGNOFF ?= signoff

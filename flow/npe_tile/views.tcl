@@ -7,7 +7,7 @@ set view_dir $build_dir/views
 set view_name npe_tile_[string tolower $corner]
 
 foreach lib [cell_libraries $corner] { read_liberty $lib }
-read_db $build_dir/place.odb
+read_db $build_dir/final.odb
 
 # constraints without the driving cells
 # A driving cell on the clock port would count into every arc of the model, and the top
@@ -21,13 +21,18 @@ foreach line [split $text "\n"] {
   if {![string match "set_driving_cell *" [string trim $line]]} { puts $out $line }
 }
 close $out
-read_sdc $view_sdc
+
+# The port budgets and the model's clock latency follow the built tree, on extracted wires.
+set ::clock_tree_built 1
 source $asap7_dir/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
+write_spef $build_dir/$view_name.spef
+read_spef $build_dir/$view_name.spef
+read_sdc $view_sdc
 
 write_timing_model -library_name $view_name $view_dir/$view_name.lib
 
-# The abstract blocks M1 to M6 over the whole tile, the layers that the tile will route on.
+# The abstract blocks M1 to M6 over the whole tile, the layers that the tile routes on.
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/npe_tile.lef
 }
