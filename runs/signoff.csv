@@ -1,0 +1,18 @@
+name,figure,value
+npe_tile,bench_cycles,2600
+npe_tile,bench_dropped_vectors,0
+npe_tile,bench_updates_per_cycle,2
+npe_tile,bench_window_end_ns,3536.5
+npe_tile,bench_window_start_ns,1488.5
+npe_tile,cell_area_um2,6311.84
+npe_tile,core_area_um2,11179.2
+npe_tile,die_area_um2,11640.7
+npe_tile,excepted_endpoints,0
+npe_tile,exceptions,2
+npe_tile,hold_slack_ns,0.010933
+npe_tile,period_ns,1
+npe_tile,power_mw,8.90874
+npe_tile,setup_slack_ns,0.041339
+npe_tile,synth_cells,35219
+npe_tile,timed_endpoints,28196
+npe_tile,wire_length_um,160923
