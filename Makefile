@@ -159,7 +159,7 @@ project-checks:
 
 # function checks of the sign-off command, each level in its own folder
 SIGNOFF ?= signoff
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 signoff-ci-tile:
 	$(SIGNOFF) run signoff/npe_tile.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci-npe_tile
@@ -192,3 +192,14 @@ doc/images/npe_tile_placed.png: $(TILE)/place.png
 pictures: doc/images/npe_top_placed.png doc/images/npe_tile_placed.png
 
 .PHONY: pictures
+
+# Every level from its sources to GDS, the sign-off command on each, then the project's own
+# checks; every step runs, and the target fails if any of them failed.
+signoff: route-tile views-tile route-top
+	@status=0; \
+	$(SIGNOFF) run signoff/npe_tile.toml -j $(THREADS) --out $(BUILD)/signoff/npe_tile || status=1; \
+	$(SIGNOFF) run signoff/npe_top.toml -j $(THREADS) --out $(BUILD)/signoff/npe_top || status=1; \
+	$(MAKE) -k project-checks || status=1; \
+	exit $$status
+
+.PHONY: signoff

@@ -16,3 +16,21 @@ npe_tile,setup_slack_ns,0.041339
 npe_tile,synth_cells,35219
 npe_tile,timed_endpoints,28196
 npe_tile,wire_length_um,160923
+npe_top,bench_cycles,2600
+npe_top,bench_dropped_vectors,0
+npe_top,bench_updates_per_cycle,2
+npe_top,bench_window_end_ns,3536.5
+npe_top,bench_window_start_ns,1488.5
+npe_top,cell_area_um2,1878.71
+npe_top,core_area_um2,179055
+npe_top,die_area_um2,182834
+npe_top,excepted_endpoints,692
+npe_top,exceptions,18
+npe_top,hold_slack_ns,0.000416
+npe_top,max_delays_ns,11
+npe_top,period_ns,1
+npe_top,power_mw,141.465
+npe_top,setup_slack_ns,0.075888
+npe_top,synth_cells,7027
+npe_top,timed_endpoints,16142
+npe_top,wire_length_um,338197

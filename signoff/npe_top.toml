@@ -90,3 +90,8 @@ from = ["scan_in"]
 to = ["u_tile*.scan_in"]
 modes = ["func"]
 reason = "scan inputs run straight to the tiles' chains, which functional mode does not read (scan_en held 0)"
+
+[[allow]]
+what = "constant_output"
+names = ["det_tap_pattern[4]", "det_tap_pattern[9]"]
+reason = "bit 4 of a lane's pattern names the tile row, which the lane fixes (lane 0 the bottom row, lane 1 the top row); the interface keeps the full 5-bit pattern on both lanes"
