@@ -111,6 +111,14 @@ $(BUILD)/npe_tile/views/npe_tile.lef: $(BUILD)/npe_tile/final.odb flow/npe_tile/
 	$(call layout_stage,npe_tile,flow/npe_tile/views.tcl,views_TT,CORNER=TT)
 	$(call layout_stage,npe_tile,flow/npe_tile/views.tcl,views_FF,CORNER=FF)
 
+# top abstract, timing views and parasitics, one session for each corner
+$(BUILD)/npe_top/views/npe_top.lef: $(BUILD)/npe_top/final.odb flow/npe_top/views.tcl constraints/npe_top.func.sdc \
+  $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	$(call layout_stage,npe_top,flow/npe_top/views.tcl,views_SS,CORNER=SS)
+	$(call layout_stage,npe_top,flow/npe_top/views.tcl,views_TT,CORNER=TT)
+	$(call layout_stage,npe_top,flow/npe_top/views.tcl,views_FF,CORNER=FF)
+
 # layout picture from the DEF
 $(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/common/picture.tcl
 	@echo "== $* picture"
