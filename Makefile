@@ -25,7 +25,8 @@ synth-top: $(TOP)/synth.v
 place-top: $(TOP)/place.odb $(TOP)/place.png
 cts-top: $(TOP)/cts.odb
 route-top: $(TOP)/final.def $(TOP)/final.v $(TOP)/final.gds
-.PHONY: cts-top route-top
+views-top: $(TOP)/views/npe_top.lef
+.PHONY: cts-top route-top views-top
 
 $(TILE)/synth.v: designs/npe_tile.json $(call design_files,npe_tile)
 $(TOP)/synth.v: designs/npe_top.json $(call design_files,npe_top)
@@ -54,6 +55,48 @@ $(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds flow/npe_top/gds.py
 	@$(KLAYOUT) -b -r flow/npe_top/gds.py -rd def=$(TOP)/final.def -rd out=$@ -rd tech=$(ASAP7)/KLayout/asap7.lyt \
 	  -rd lefs="$(TOP_LEFS)" -rd gds="$(TOP_CELL_GDS)" -rd blocks="npe_tile=$(TILE)/final.gds" \
 	  -rd allow_empty='fakeram.*' > $(TOP)/gds.log 2>&1 || (tail -20 $(TOP)/gds.log; exit 1)
+
+# hand-off of the routed top, with the tile's netlist and parasitics for flat timing
+# Every file is named here. A missing or empty one stops the target, and the folder then holds
+# only what was copied before it.
+HANDOFF := $(BUILD)/handoff
+VIEW_CORNERS := ss tt ff
+HANDOFF_FILES := npe_top.v npe_top.gds npe_top.lef npe_top.func.sdc npe_top.shift.sdc npe_tile.v \
+  $(foreach corner,$(VIEW_CORNERS),npe_top_$(corner).lib npe_top_$(corner).spef npe_tile_$(corner).spef)
+
+handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+	@cd $(HANDOFF) && sha256sum $(HANDOFF_FILES) > SHA256SUMS
+	@echo "== npe_top hand-off in $(HANDOFF): $(words $(HANDOFF_FILES)) files"
+
+# each corner's view and parasitics come with the abstract
+$(TOP)/views/npe_top_%.lib: $(TOP)/views/npe_top.lef ;
+$(TOP)/npe_top_%.spef: $(TOP)/views/npe_top.lef ;
+$(TILE)/npe_tile_%.spef: $(TILE)/views/npe_tile.lef ;
+
+define handoff_copy
+	@mkdir -p $(@D)
+	@test -s $< || (echo "hand-off: $< is missing or empty"; exit 1)
+	cp $< $@
+endef
+
+$(HANDOFF)/npe_top.v: $(TOP)/final.v
+	$(handoff_copy)
+$(HANDOFF)/npe_top.gds: $(TOP)/final.gds
+	$(handoff_copy)
+$(HANDOFF)/npe_top.lef: $(TOP)/views/npe_top.lef
+	$(handoff_copy)
+$(HANDOFF)/npe_top_%.lib: $(TOP)/views/npe_top_%.lib
+	$(handoff_copy)
+$(HANDOFF)/npe_top_%.spef: $(TOP)/npe_top_%.spef
+	$(handoff_copy)
+$(HANDOFF)/npe_top.%.sdc: constraints/npe_top.%.sdc
+	$(handoff_copy)
+$(HANDOFF)/npe_tile.v: $(TILE)/final.v
+	$(handoff_copy)
+$(HANDOFF)/npe_tile_%.spef: $(TILE)/npe_tile_%.spef
+	$(handoff_copy)
+
+.PHONY: handoff
 
 # floorplan and scan targets on the placed tile, and once on a bad input, which must fail
 FLOORPLAN_CHECK := python3 flow/check_floorplan.py

@@ -1,0 +1,42 @@
+# npe_top abstract, timing view and parasitics of one corner, for the hand-off
+
+source flow/common/setup.tcl
+
+set corner $::env(CORNER)
+set view_dir $build_dir/views
+set view_name npe_top_[string tolower $corner]
+
+# The SRAM views are typical only and serve every corner, derated by the SDC.
+foreach lib [cell_libraries $corner] { read_liberty $lib }
+foreach lib $sram_libs { read_liberty $lib }
+read_liberty $tile_view_dir/npe_tile_[string tolower $corner].lib
+read_db $build_dir/final.odb
+
+# The abstract blocks every layer that the top occupies over the whole die: the signals on M2
+# to M7, the tiles and SRAMs below them, and the supply mesh on M8 and M9.
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/npe_top.lef
+}
+
+# constraints without the driving cells
+# A driving cell on the clock port would count into every arc of the model, and the block
+# above drives the top's pins with its own cells.
+set in [open $func_sdc]
+set text [read $in]
+close $in
+set view_sdc $view_dir/npe_top.views.sdc
+set out [open $view_sdc w]
+foreach line [split $text "\n"] {
+  if {![string match "set_driving_cell *" [string trim $line]]} { puts $out $line }
+}
+close $out
+
+# The port budgets and the model's clock latency follow the built tree, on extracted wires.
+set ::clock_tree_built 1
+source $asap7_dir/setRC.tcl
+extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
+write_spef $build_dir/$view_name.spef
+read_spef $build_dir/$view_name.spef
+read_sdc $view_sdc
+
+write_timing_model -library_name $view_name $view_dir/$view_name.lib
