@@ -862,8 +862,12 @@ and we take no credit for common path. The drift share asks the tree to balance
 its branches with equal buffer depth rather than by padding. If more margin is
 needed, the insertion delay comes down, which frees 5 ps of derate for every
 50 ps. The skew is measured on flat timing of both levels at SS and FF with the
-derate. The final layout gives an insertion delay of ... ps and a skew of ...
-ps; see the runs table.
+derate. The first routed layouts give 591 ps of insertion and 122 ps of skew at
+SS (96 ps at FF), so the skew limit is still missed. The tile's own insertion
+came out at 216 ps, not 150, because almost every register sits behind a clock
+gate, and the top reaches the tiles' clock pins through a trunk of buffers
+from the south-east corner (runs 06 and 07 and the flat timing in the runs
+table).
 
 SRAM clock pins
 ---------------

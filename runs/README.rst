@@ -4,9 +4,9 @@ Runs
 
 One row for each run that decided something. Timing is setup at SS (0.63 V,
 100 C) with 5% OCV, 30 ps uncertainty, ideal clocks, scan flops and clock gates
-in, as the placement step reports it. Hold, global-route overflow and DRC come
-with the clock tree and routing, which no run has reached yet, so those columns
-say "not run". Commits are those of the RTL and flow that each run used.
+in, as the placement step reports it. Runs 01 to 05 stop at placement, so
+hold, overflow and DRC say "not run" there; runs 06 and 07 are whole sign-off
+runs of the routed levels, whose figures are the sign-off command's. Commits are those of the RTL and flow that each run used.
 
 .. list-table::
    :header-rows: 1
@@ -72,6 +72,26 @@ say "not run". Commits are those of the RTL and flow that each run used.
      - not run
      - 11,465 own
      - die 540.9 x 338.0 um
+   * - 06
+     - npe_tile
+     - a346a0a
+     - routed, whole sign-off (OPEN)
+     - +41.3
+     - 0
+     - +10.9 ps at FF
+     - 0 overflow, 0 router and 0 DRC violations
+     - 40,173
+     - 6,312 (cells), die 107.8 x 108.0 um
+   * - 07
+     - npe_top
+     - a346a0a
+     - routed, whole sign-off (FAIL: IR, one structure item)
+     - +75.9
+     - 0
+     - +0.4 ps at FF
+     - 0 overflow, 0 router and 0 DRC violations
+     - 14,707 own
+     - 1,879 (cells), die 540.9 x 338.0 um
 
 Records
 =======
@@ -79,3 +99,30 @@ Records
 * ``01_first_synthesis.rst``: cell counts, sizing of ``ORDER`` and the scan chains (runs 01 to 03).
 * ``02_first_placement.rst``: the first placed timing at both levels and its diagnosis (runs 02, 03).
 * ``03_rtl_timing.rst``: the RTL fixes and the placed result (runs 04, 05).
+* ``04_tile_routed_signoff.rst``: the tile's clock tree, routing and whole sign-off run (run 06).
+* ``05_top_routed_signoff.rst``: the top's clock trunk, SRAM taps, routing and whole sign-off run (run 07).
+
+Flat timing of both levels
+==========================
+
+``make flat-timing`` on the routed netlists and extracted parasitics of runs 06
+and 07 (each tile copy with its own parasitics, 5% derate early and late, no
+credit for common path), 57,227 flops on ``clk``:
+
+::
+
+   mode   corner     setup  crossing      hold  crossing  insertion      skew   flops
+   func   SS          41.3      95.1       1.4       1.4      591.1     121.6   57227
+   func   FF         304.8     489.1       0.9       0.9      381.9      96.1   57227
+   shift  SS        4227.4    9127.7      40.9      53.3      591.1     119.4   57227
+   shift  FF        4552.6    9509.5      12.3      23.7      375.2      84.8   57227
+     miss: func SS: clk skew 121.6 ps above 100
+     miss: shift SS: clk skew 119.4 ps above 100
+
+Insertion stays inside 600 ps, with 9 ps to spare, and setup and hold hold
+across the tile boundary. The skew misses the 100 ps limit at SS by about
+22 ps. By an estimate from the stage reports, about 31 ps of it lie among the top's
+registers (25 ps budgeted), about 33 ps inside the tiles (20 budgeted) and about
+53 ps come from the derate on 590 ps of insertion (45 budgeted). Less insertion
+is the lever: each 50 ps less frees 5 ps of derate, and the tile's 216 ps is the
+largest part.
