@@ -71,3 +71,52 @@ Diagnosis and next steps:
   the feed points of each rail's staggered grid. A change of the top's power grid
   is under way and has not been judged yet.
 * ``levels`` stays open while the tile's run is OPEN on its control mutants.
+
+Power grid and SRAM hold (run 08)
+---------------------------------
+
+The drop built up in the M8/M9 mesh around the feed points rather than in the
+SRAM's own vias: each rail had one 1.6 um strap every 21.6 um on M8 and M9 (7% of
+each layer, about 5 ohm for 21.6 um of M9), and no VSS feed point lay east of
+x = 503 um or south of y = 43 um, so the south-east SRAM drew its VSS current
+from one side. Every SRAM sat at 12 to 15 mV against 8 to 11 mV at the tiles.
+Variants were judged with the sign-off command's own IR step on the rebuilt grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - Run 07 (1.6 um straps every 21.6 um)
+     - 2.26%
+     - 3.19%
+   * - M8/M9 pitch 10.8 um
+     - 0.95%
+     - 2.52%
+   * - and a denser grid over the SRAMs
+     - 1.09%
+     - 2.24%
+   * - and 1.0 um straps every 5.4 um for each rail (kept)
+     - 1.15%
+     - 1.27%
+
+The kept grid gives one 1.0 um strap per rail every 5.4 um on M8 and on M9, and
+over every SRAM M5 and M6 at 2.7 um and M7 at 5.4 um, joined from M4 up to M8;
+the feed points are unchanged and each lies on a strap of its own net.
+
+The rebuilt routes moved three SRAM write-data inputs from the tiles to -0.18 ps
+of hold at FF on sign-off, although the flow had them above its 10 ps SRAM
+margin, so that margin is now 20 ps (65 buffers at global route).
+
+::
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  grid         7 of 7 items passed
+   drop/VDD 1.32 %, drop/VSS 1.30 % (limit 2.0 %)
+
+Figures of that run (``--only parasitics,slack,clocks,electrical,grid,ir,power``):
+setup +84.5 ps at SS, hold +1.1 ps at FF, IR drop 1.32%, power 141.5 mW, latency
+of the top's own registers 552 ps at SS with 36 ps of skew. The other checks have
+not been run again on this layout.

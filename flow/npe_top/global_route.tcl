@@ -69,7 +69,8 @@ repair_missed_hold 0 $hold_buffer_percent
 # narrow hold
 # Ends that meet hold by less than the margin get one buffer each: sign-off read hold up to
 # 7 ps worse than the routed extraction, at SRAM inputs most, which it times by their typical
-# view with a wider derate. Their write setup has over 800 ps to spare.
+# view with a wider derate, and after the denser power grid moved the routes it read -0.18 ps
+# at SRAM inputs that had passed the 10 ps margin. Their write setup has over 800 ps to spare.
 set ends [all_registers -data_pins]
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} continue

@@ -16,7 +16,7 @@ set slew_margin 0
 set setup_margin 5
 set hold_buffer_percent 2
 set hold_margin 3
-set sram_hold_margin 10
+set sram_hold_margin 20
 set hold_buffer BUFx2_ASAP7_75t_R
 
 # fill
