@@ -92,6 +92,16 @@ runs of the routed levels, whose figures are the sign-off command's. Commits are
      - 0 overflow, 0 router and 0 DRC violations
      - 14,707 own
      - 1,879 (cells), die 540.9 x 338.0 um
+   * - 08
+     - npe_top
+     - fdf0ab7
+     - routed, sign-off timing, clocks, grid, IR and power only
+     - +84.5
+     - 0
+     - +1.1 ps at FF
+     - not run again
+     - 
+     - 1,915 (cells), IR drop 1.32%
 
 Records
 =======
