@@ -136,3 +136,20 @@ registers (25 ps budgeted), about 33 ps inside the tiles (20 budgeted) and about
 53 ps come from the derate on 590 ps of insertion (45 budgeted). Less insertion
 is the lever: each 50 ps less frees 5 ps of derate, and the tile's 216 ps is the
 largest part.
+
+The same check on the tile of run 06 and the top of run 08, whose denser power
+mesh (record 05) shares M7 and M8 with the clock trunk:
+
+::
+
+   mode   corner     setup  crossing      hold  crossing  insertion      skew   flops
+   func   SS          41.3      89.4       5.7       5.7      615.9     127.5   57227
+   func   FF         312.0     515.1       1.1       3.4      381.9      85.3   57227
+   shift  SS        4199.5    9098.6      23.1      34.9      615.9     125.4   57227
+   shift  FF        4533.8    9526.6       8.3      22.1      380.7      80.0   57227
+     miss: func SS: clk insertion 615.9 ps above 600
+     miss: func SS: clk skew 127.5 ps above 100
+
+The IR fix cost 25 ps of insertion at SS and pushed it over the limit: the top's
+own registers went from 535 to 552 ps of mean latency. The next run has to
+bring the trunk back, and the tile's insertion down, together with the mesh.
