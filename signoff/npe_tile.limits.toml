@@ -23,3 +23,8 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline frozen at RTL freeze: 107.622 x 107.730 um die from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11600

@@ -78,3 +78,8 @@ min = 2.0
 [[goal]]
 figure = "bench_dropped_vectors"
 max = 0
+
+# outline frozen at RTL freeze: 540.000 x 337.500 um die, 1.60:1
+[[goal]]
+figure = "die_area_um2"
+max = 182300
