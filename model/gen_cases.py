@@ -397,7 +397,7 @@ def set_columns(bits, pair, lane0_column, lane1_column):
 def run_head():
     rng = random.Random(505)
     # At the longest lag, up to 480 old-head pairs are still parked when a switch is asked for.
-    schedule = Schedule("head", configuration(k=5, delta=160, target=TARGET), 3900)
+    schedule = Schedule("head", configuration(k=5, delta=160, target=TARGET), 4588)
     schedule.reset(0)
     start = FIRST_STREAM_CYCLE
     lag = 480
@@ -405,13 +405,15 @@ def run_head():
     bits = random_bits(rng, 2 * pairs)
 
     # switch pairs: mid-traffic, then each request in the cycle in which busy falls
+    # The second switch is to the current head, which has not been saved before, so its
+    # reload must read back the words written earlier in the same switch.
     heads = {}
-    columns = [(0, 1), (3, 2), (1, 2), (2, 0)]
+    columns = [(0, 1), (1, 3), (3, 2), (1, 2), (2, 0)]
     requests = [400]
-    for _ in range(2):
+    for _ in range(3):
         requests.append(requests[-1] + lag + model.SWITCH_CYCLES)
     requests.append(requests[-1] + lag + model.SWITCH_CYCLES + 300)
-    for pair, head, (lane0, lane1) in zip(requests, (5, 9, 5, 0), columns):
+    for pair, head, (lane0, lane1) in zip(requests, (5, 5, 9, 5, 0), columns):
         heads[pair] = head
         set_columns(bits, pair - 1, lane0, lane1)
 
@@ -461,24 +463,37 @@ def run_rst_main():
     release = reset_one + RESET_CYCLES
 
     # stream B after the configuration is sent again, deciding after A's last decision
+    # It trains head 3 and then asks for head 5. The second reset falls eight cycles after that
+    # switch's load point, once head 3 is written to the SRAM and head 5 is current, so the SRAM
+    # still holds head 3 but the reset must forget that it was saved.
     b_start = release + CONFIGURE_CYCLES
-    b_samples = sample_cycles(b_start, 300)
+    b_pairs = 640
+    b_samples = sample_cycles(b_start, b_pairs)
     b_decisions = decision_cycles(b_samples, 300, not_before=decisions[-1] + 1)
-    send_stream(schedule, channel, 1, random_bits(rng, 600), b_samples, b_decisions)
+    cut = b_pairs - 40
+    send_stream(schedule, channel, 1, random_bits(rng, 2 * b_pairs), b_samples, b_decisions,
+                heads={20: 3, cut: 5})
 
-    # stream C starts at lag 480 just before a second reset; its marked decision comes after D started
-    c_start = b_decisions[-1] + 80
-    reset_two = c_start + 110
+    # stream C starts at lag 480 just before the second reset; its marked decision comes after D started
+    reset_two = b_decisions[cut] + model.DRAIN_CYCLES + 8
+    c_start = reset_two - 110
     c_samples = sample_cycles(c_start, 110 + RESET_CYCLES + 100)
     c_decisions = decision_cycles(c_samples, 480)
+
+    # Stream D switches to head 3, which was saved before the reset and must load the initial
+    # factor, then back to head 0, saved by that first switch.
     d_start = reset_two + RESET_CYCLES + CONFIGURE_CYCLES
-    d_samples = sample_cycles(max(d_start, c_samples[-1] + 1), 200)
+    d_pairs = 900
+    d_samples = sample_cycles(max(d_start, c_samples[-1] + 1), d_pairs)
     d_decisions = decision_cycles(d_samples, 200, not_before=c_decisions[-1] + 1)
+    back = next(i for i, cycle in enumerate(d_samples) if cycle > d_decisions[10] + model.SWITCH_CYCLES)
     schedule.trim(d_decisions[-1] + 2)
     send_stream(schedule, channel, 2, random_bits(rng, 2 * len(c_samples)), c_samples, c_decisions)
     schedule.reset(reset_two)
-    send_stream(schedule, channel, 3, random_bits(rng, 400), d_samples, d_decisions)
-    assert c_decisions[0] > d_start
+    send_stream(schedule, channel, 3, random_bits(rng, 2 * d_pairs), d_samples, d_decisions,
+                heads={10: 3, back: 0})
+    assert c_start > b_samples[-1] and c_decisions[0] > d_start
+    schedule.switches = [b_decisions[20], b_decisions[cut], d_decisions[10], d_decisions[back]]
     return schedule
 
 

@@ -435,7 +435,7 @@ def test_feeder_overflow():
 def test_head_switch_saves_and_loads():
     schedule = cases.run_head()
     top = model.run(schedule.words(), schedule.config, schedule.ring)
-    assert [entry[1:] for entry in top.switch_log] == [[0, 5], [5, 9], [9, 5], [5, 0]]
+    assert [entry[1:] for entry in top.switch_log] == [[0, 5], [5, 5], [5, 9], [9, 5], [5, 0]]
     assert top.head == 0
     # head 9 was loaded fresh with the configured delta; head 0 came back from its saved copy
     assert top.saved[(9, 0)] != model.initial_factor(schedule.config[2])
@@ -445,6 +445,24 @@ def test_head_switch_saves_and_loads():
     for vector in top.vectors:
         for start, _, _ in top.switch_log:
             assert not (start <= vector.cycle < start + model.SWITCH_CYCLES)
+
+
+def test_reset_forgets_saved_heads():
+    schedule = cases.run_rst_main()
+    top = model.Top(schedule.config, schedule.ring)
+    words = schedule.words()
+    reset_two = schedule.switches[1] + model.DRAIN_CYCLES + 8
+    for word in words[:reset_two]:
+        top.step(model.Inputs(word))
+    # the cut switch has saved head 3 and made head 5 current
+    assert top.head == 5 and (3, 0) in top.saved
+    assert top.saved[(3, 0)] != model.initial_factor(schedule.config[2])
+    for word in words[reset_two:schedule.switches[2] + model.DRAIN_CYCLES + 1]:
+        top.step(model.Inputs(word))
+    # after the reset head 3 comes back as the initial factor
+    assert top.head == 3
+    assert all(tile.factors[local] == model.initial_factor(schedule.config[2])
+               for tile in top.tiles for local in range(4))
 
 
 def test_ring_write_waits_for_switch():
