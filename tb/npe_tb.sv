@@ -347,6 +347,7 @@ module npe_tb;
   bit     busy_touched = 1;
   longint busy_rise = 0;
   int     switches_seen = 0;
+  int     head_requests = 0;
   longint updates_seen = 0;
   longint tile_last_update [8] = '{default: -100};
   longint updates_since_reset = 0;
@@ -455,6 +456,8 @@ module npe_tb;
         samples_started = 1;
       busy_request = check_busy_rise && rst_n && samples_started && det_smp_valid
                      && det_head_valid && !switch_pending;
+      if (busy_request)
+        head_requests++;
     end
   end
 
@@ -753,12 +756,25 @@ module npe_tb;
     ring_expect(TARGET0, 16'h0123, "read right behind a write");
   endtask
 
+  // every register that has a reset value, read-only ones included
+  task automatic check_reset_values(input string what);
+    check_registers(1, what);
+    ring_expect(STATUS, 16'h0000, what);
+    ring_expect(VEC_DROPPED, 16'h0000, what);
+    ring_expect(DEC_DROPPED, 16'h0000, what);
+    ring_expect(SMP_DROPPED, 16'h0000, what);
+    ring_expect(UPDATES_LO, 16'h0000, what);
+    ring_expect(UPDATES_HI, 16'h0000, what);
+    ring_expect(ID, ID_VALUE, what);
+  endtask
+
   task automatic configure();
     for (int i = 0; i < 6; i++)
       shadow[i] = config_words[i][15:0];
 
     spaced_writes = (test_name == "rst_ring");
     ring_acquire();
+    check_reset_values("after the start resets");
     if (test_name == "ring") begin
       ring_protocol_checks();
       ring_expect(STATUS, 16'h0000, "STATUS after reset");
@@ -872,6 +888,26 @@ module npe_tb;
     both_running = 0;
   endtask
 
+  // After a stim reset, STATUS shows head 0 and no pending switch once a snapshot
+  // from after the reset has reached the ring, unless a head switch has been taken since.
+  int status_checks = 0;
+
+  task automatic status_after_reset();
+    int          requests = head_requests;
+    logic [15:0] status;
+
+    repeat (150)
+      @(negedge clk);
+    ring_acquire();
+    ring_read(STATUS, status);
+    ring_release();
+    if (head_requests != requests)
+      return;
+    status_checks++;
+    if (status !== 16'h0000)
+      fail($sformatf("STATUS reads %h after rst_n, expected head 0 and no switch pending", status));
+  endtask
+
   // stimulus
 
   int resets_in_stim = 0;
@@ -945,6 +981,9 @@ module npe_tb;
         in_reset = 0;
         if (word[0] || word[25])
           resets_with_traffic++;
+        fork
+          status_after_reset();
+        join_none
       end
     end
   endtask
@@ -1127,6 +1166,8 @@ module npe_tb;
       fail("no stim reset is followed by traffic in its first cycle");
     if (ring_writes_started != ring_total)
       fail($sformatf("stim started %0d of %0d ring writes", ring_writes_started, ring_total));
+    if (status_checks != resets_in_stim)
+      fail($sformatf("STATUS checked after %0d of %0d stim resets", status_checks, resets_in_stim));
 
     note($sformatf("updates %0d, head switches %0d, stim resets %0d, ring resets %0d",
                    updates_seen, switches_seen, resets_in_stim, ring_steps_done));
