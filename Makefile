@@ -56,13 +56,15 @@ $(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds flow/npe_top/gds.py
 	  -rd lefs="$(TOP_LEFS)" -rd gds="$(TOP_CELL_GDS)" -rd blocks="npe_tile=$(TILE)/final.gds" \
 	  -rd allow_empty='fakeram.*' > $(TOP)/gds.log 2>&1 || (tail -20 $(TOP)/gds.log; exit 1)
 
-# hand-off of the routed top, with the tile's netlist and parasitics for flat timing
+# hand-off of the routed top, with the tile's own views beside it for reference and the
+# tile's netlist and parasitics for flat timing
 # Every file is named here. A missing or empty one stops the target, and the folder then holds
 # only what was copied before it.
 HANDOFF := $(BUILD)/handoff
 VIEW_CORNERS := ss tt ff
-HANDOFF_FILES := npe_top.v npe_top.gds npe_top.lef npe_top.func.sdc npe_top.shift.sdc npe_tile.v \
-  $(foreach corner,$(VIEW_CORNERS),npe_top_$(corner).lib npe_top_$(corner).spef npe_tile_$(corner).spef)
+HANDOFF_FILES := npe_top.v npe_top.gds npe_top.lef npe_top.func.sdc npe_top.shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),npe_top_$(corner).lib npe_top_$(corner).spef) \
+  npe_tile.v npe_tile.gds npe_tile.lef $(foreach corner,$(VIEW_CORNERS),npe_tile_$(corner).lib npe_tile_$(corner).spef)
 
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 	@cd $(HANDOFF) && sha256sum $(HANDOFF_FILES) > SHA256SUMS
@@ -71,6 +73,7 @@ handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 # each corner's view and parasitics come with the abstract
 $(TOP)/views/npe_top_%.lib: $(TOP)/views/npe_top.lef ;
 $(TOP)/npe_top_%.spef: $(TOP)/views/npe_top.lef ;
+$(TILE)/views/npe_tile_%.lib: $(TILE)/views/npe_tile.lef ;
 $(TILE)/npe_tile_%.spef: $(TILE)/views/npe_tile.lef ;
 
 define handoff_copy
@@ -92,6 +95,12 @@ $(HANDOFF)/npe_top_%.spef: $(TOP)/npe_top_%.spef
 $(HANDOFF)/npe_top.%.sdc: constraints/npe_top.%.sdc
 	$(handoff_copy)
 $(HANDOFF)/npe_tile.v: $(TILE)/final.v
+	$(handoff_copy)
+$(HANDOFF)/npe_tile.gds: $(TILE)/final.gds
+	$(handoff_copy)
+$(HANDOFF)/npe_tile.lef: $(TILE)/views/npe_tile.lef
+	$(handoff_copy)
+$(HANDOFF)/npe_tile_%.lib: $(TILE)/views/npe_tile_%.lib
 	$(handoff_copy)
 $(HANDOFF)/npe_tile_%.spef: $(TILE)/npe_tile_%.spef
 	$(handoff_copy)
