@@ -62,7 +62,9 @@ $(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds flow/npe_top/gds.py
 # only what was copied before it.
 HANDOFF := $(BUILD)/handoff
 VIEW_CORNERS := ss tt ff
-HANDOFF_FILES := npe_top.v npe_top.gds npe_top.lef npe_top.func.sdc npe_top.shift.sdc \
+HANDOFF_MODES := func shift
+HANDOFF_SDC := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(HANDOFF_MODES),npe_top_$(corner).$(mode).sdc))
+HANDOFF_FILES := npe_top.v npe_top.gds npe_top.lef $(HANDOFF_SDC) \
   $(foreach corner,$(VIEW_CORNERS),npe_top_$(corner).lib npe_top_$(corner).spef) \
   npe_tile.v npe_tile.gds npe_tile.lef $(foreach corner,$(VIEW_CORNERS),npe_tile_$(corner).lib npe_tile_$(corner).spef)
 
@@ -75,6 +77,18 @@ $(TOP)/views/npe_top_%.lib: $(TOP)/views/npe_top.lef ;
 $(TOP)/npe_top_%.spef: $(TOP)/views/npe_top.lef ;
 $(TILE)/views/npe_tile_%.lib: $(TILE)/views/npe_tile.lef ;
 $(TILE)/npe_tile_%.spef: $(TILE)/views/npe_tile.lef ;
+
+# The hand-off SDC of each corner and mode comes with the sign-off SDC's port slacks, which it
+# must match within 1 ps in a session that never reads the sign-off helper.
+HANDOFF_SDC_CHECK = python3 flow/check_handoff_sdc.py --timer "$(HANDOFF_TIMER)"
+handoff_corner = $(word 1,$(subst ., ,$(1)))
+handoff_mode = $(word 2,$(subst ., ,$(1)))
+
+$(TOP)/views/npe_top_%.sdc.ok: $(TOP)/views/npe_top_%.sdc flow/check_handoff_sdc.py flow/npe_top/port_slacks.tcl
+	@$(HANDOFF_SDC_CHECK) --corner $(call handoff_corner,$*) --netlist $(TOP)/final.v \
+	  --spef $(TOP)/npe_top_$(call handoff_corner,$*).spef --tile-lib $(TILE)/views/npe_tile_$(call handoff_corner,$*).lib \
+	  --sign-off-sdc constraints/npe_top.$(call handoff_mode,$*).sdc --handoff-sdc $< --work $(TOP)/views/port_slacks
+	@touch $@
 
 define handoff_copy
 	@mkdir -p $(@D)
@@ -92,7 +106,7 @@ $(HANDOFF)/npe_top_%.lib: $(TOP)/views/npe_top_%.lib
 	$(handoff_copy)
 $(HANDOFF)/npe_top_%.spef: $(TOP)/npe_top_%.spef
 	$(handoff_copy)
-$(HANDOFF)/npe_top.%.sdc: constraints/npe_top.%.sdc
+$(HANDOFF)/npe_top_%.sdc: $(TOP)/views/npe_top_%.sdc $(TOP)/views/npe_top_%.sdc.ok
 	$(handoff_copy)
 $(HANDOFF)/npe_tile.v: $(TILE)/final.v
 	$(handoff_copy)
@@ -126,8 +140,8 @@ floorplan-check-top: $(TOP)/place.def
 level_stage = $(if $(wildcard $(BUILD)/$(1)/final.def),final,place)
 TILE_STAGE = $(call level_stage,npe_tile)
 TOP_STAGE = $(call level_stage,npe_top)
-PROJECT_CHECKS := flat-timing shares scan-flush-tile scan-flush-top reset-x
-BAD_INPUT_CHECKS := flat-timing-bad shares-bad scan-flush-bad reset-x-bad
+PROJECT_CHECKS := flat-timing shares scan-flush-tile scan-flush-top reset-x handoff-sdc
+BAD_INPUT_CHECKS := flat-timing-bad shares-bad scan-flush-bad reset-x-bad handoff-sdc-bad
 
 # flat timing: the sign-off runs' netlists and parasitics after routing, estimated ones before
 FLAT_STAGE = $(if $(wildcard $(TOP)/final.def),routed,placed)
@@ -197,6 +211,24 @@ scan-flush-bad:
 	  --work $(BUILD)/scan_flush/bad > $(BUILD)/scan_flush/bad/check.log; \
 	then echo "scan flush passed a broken chain"; exit 1; \
 	else grep -h "miss:\|^SCAN FLUSH" $(BUILD)/scan_flush/bad/check.log; echo "scan flush fails on a bad input, as it must"; fi
+
+# hand-off SDC: every corner and mode matches the sign-off SDC's port slacks
+handoff-sdc: $(addprefix $(TOP)/views/,$(addsuffix .ok,$(HANDOFF_SDC)))
+	@echo "hand-off SDC: $(words $(HANDOFF_SDC)) files match the sign-off SDC's port slacks"
+
+# A copy of the SS functional SDC with one det_ input 2 ps later, which must fail on that port.
+handoff-sdc-bad: $(TOP)/views/npe_top_ss.func.sdc
+	@mkdir -p $(BUILD)/handoff_sdc_bad
+	@awk '!done && /^set_input_delay .* -max .*det_smp_valid/ { $$2 += 2; done = 1 } { print }' $< \
+	  > $(BUILD)/handoff_sdc_bad/npe_top_ss.func.sdc
+	@! cmp -s $< $(BUILD)/handoff_sdc_bad/npe_top_ss.func.sdc || (echo "the bad copy did not change"; exit 1)
+	@if $(HANDOFF_SDC_CHECK) --corner SS --netlist $(TOP)/final.v --spef $(TOP)/npe_top_ss.spef \
+	  --tile-lib $(TILE)/views/npe_tile_ss.lib --sign-off-sdc constraints/npe_top.func.sdc \
+	  --handoff-sdc $(BUILD)/handoff_sdc_bad/npe_top_ss.func.sdc --work $(BUILD)/handoff_sdc_bad > $(BUILD)/handoff_sdc_bad/check.log; \
+	then echo "hand-off SDC check passed a budget 2 ps off"; exit 1; \
+	elif grep -q "miss: det_smp_valid setup" $(BUILD)/handoff_sdc_bad/check.log; \
+	then grep -h "miss:\|^HANDOFF SDC" $(BUILD)/handoff_sdc_bad/check.log; echo "hand-off SDC check fails on a bad input, as it must"; \
+	else cat $(BUILD)/handoff_sdc_bad/check.log; echo "hand-off SDC check failed, but not on the changed port"; exit 1; fi
 
 # every project check and every bad input, reporting all that fail
 project-checks:
