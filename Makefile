@@ -140,8 +140,8 @@ floorplan-check-top: $(TOP)/place.def
 level_stage = $(if $(wildcard $(BUILD)/$(1)/final.def),final,place)
 TILE_STAGE = $(call level_stage,npe_tile)
 TOP_STAGE = $(call level_stage,npe_top)
-PROJECT_CHECKS := flat-timing shares scan-flush-tile scan-flush-top reset-x handoff-sdc
-BAD_INPUT_CHECKS := flat-timing-bad shares-bad scan-flush-bad reset-x-bad handoff-sdc-bad
+PROJECT_CHECKS := flat-timing shares scan-flush-tile scan-flush-top reset-x handoff-sdc liberty-check
+BAD_INPUT_CHECKS := flat-timing-bad shares-bad scan-flush-bad reset-x-bad handoff-sdc-bad liberty-check-bad
 
 # flat timing: the sign-off runs' netlists and parasitics after routing, estimated ones before
 FLAT_STAGE = $(if $(wildcard $(TOP)/final.def),routed,placed)
@@ -229,6 +229,32 @@ handoff-sdc-bad: $(TOP)/views/npe_top_ss.func.sdc
 	elif grep -q "miss: det_smp_valid setup" $(BUILD)/handoff_sdc_bad/check.log; \
 	then grep -h "miss:\|^HANDOFF SDC" $(BUILD)/handoff_sdc_bad/check.log; echo "hand-off SDC check fails on a bad input, as it must"; \
 	else cat $(BUILD)/handoff_sdc_bad/check.log; echo "hand-off SDC check failed, but not on the changed port"; exit 1; fi
+
+# The top's Liberty at SS and FF against flat timing of the netlists and parasitics that the views
+# were written from, at the det_ and ring ports.
+LIBERTY_TOLERANCE_PS := 10
+LIBERTY_CHECK = python3 flow/check_liberty.py --timer "$(FLAT_TIMER)" --tolerance-ps $(LIBERTY_TOLERANCE_PS) \
+  --top-netlist $(TOP)/final.v --tile-netlist $(TILE)/final.v \
+  --top-spef '$(TOP)/npe_top_{corner}.spef' --tile-spef '$(TILE)/npe_tile_{corner}.spef'
+
+liberty-check: $(TOP)/views/npe_top.lef $(TILE)/views/npe_tile.lef
+	$(LIBERTY_CHECK) --lib '$(TOP)/views/npe_top_{corner}.lib' --work $(BUILD)/liberty_check
+
+# A copy of the SS model whose setup at det_smp_valid is 20 ps shorter, which must fail on that
+# port. It takes the flat figures of the last liberty-check where they are still current.
+liberty-check-bad: $(TOP)/views/npe_top.lef $(TILE)/views/npe_tile.lef
+	@mkdir -p $(BUILD)/liberty_check_bad
+	@awk 'BEGIN { FS = OFS = "\"" } /^    pin\(/ { pin = /"det_smp_valid"/ } pin && /timing_type : setup_rising/ { setup = 1 } \
+	  setup && /^      }$$/ { setup = 0 } \
+	  setup && NF == 3 { count = split($$2, value, ","); $$2 = value[1] - 20; for (i = 2; i <= count; i++) $$2 = $$2 "," value[i] - 20 } \
+	  { print }' $(TOP)/views/npe_top_ss.lib > $(BUILD)/liberty_check_bad/npe_top_ss.lib
+	@! cmp -s $(TOP)/views/npe_top_ss.lib $(BUILD)/liberty_check_bad/npe_top_ss.lib || (echo "the bad copy did not change"; exit 1)
+	@if $(LIBERTY_CHECK) --lib $(BUILD)/liberty_check_bad/npe_top_ss.lib --corners SS --reuse-flat $(BUILD)/liberty_check \
+	  --work $(BUILD)/liberty_check_bad > $(BUILD)/liberty_check_bad/check.log; \
+	then echo "Liberty check passed a model with a shortened setup"; exit 1; \
+	elif grep -q "miss: SS det_smp_valid setup" $(BUILD)/liberty_check_bad/check.log; \
+	then grep -h "miss:\|^LIBERTY CHECK" $(BUILD)/liberty_check_bad/check.log; echo "Liberty check fails on a bad input, as it must"; \
+	else cat $(BUILD)/liberty_check_bad/check.log; echo "Liberty check failed, but not on the changed arc"; exit 1; fi
 
 # every project check and every bad input, reporting all that fail
 project-checks:
