@@ -1,59 +1,261 @@
-===============================
+=============================
 Wroxham-NPE integration notes
-===============================
+=============================
 
-Wroxham-NPE is a hardened macro of the read-channel SoC, one instance per
-actuator. These notes give the chip team what it needs to place, clock, reset,
-test and power the two instances. The ports and registers are specified in the
-*Wroxham-NPE interface specification* and the design in the
-*Wroxham-NPE specification*.
+Wroxham-NPE is a hardened macro of the read-channel SoC, and the SoC places one
+instance per actuator. Each instance takes the detector's samples and decided
+bits on its west edge, returns predictor taps on the same edge, and is
+configured over a ring that runs through both instances on the south edge.
+These notes give the chip team what it needs to place, clock, reset, test and
+power the two instances. The ports and registers are specified in the
+*Wroxham-NPE interface specification* and the design in the *Wroxham-NPE
+specification*.
+
+The block is not signed off yet, and every figure below names the run that
+gave it. Runs 09 (tile) and 10 (top) are the whole sign-off runs of the frozen
+RTL with the flow of commit 2ba621e. Figures marked "the layouts of runs 09
+and 10" were measured on the hand-off views of those same layouts with the
+scripts named beside them. Figures that rest on the SRAM models, which have a
+typical view only, are estimates.
+
+Hand-off views
+==============
+
+``make handoff`` gathers the views into ``build/handoff`` and writes
+``SHA256SUMS`` for them. The tile's own views come along for reference and for
+flat timing. The SoC needs only those of the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Content
+   * - ``npe_top.gds``
+     - Full layout of the top with the eight tiles merged. The ten SRAMs stay abstract, since the kit has no layout for them.
+   * - ``npe_top.lef``
+     - Abstract of the top: pins, and obstructions on every layer up to M9 over the whole die
+   * - ``npe_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each written from the routed top in a session with that one corner loaded
+   * - ``npe_top.v``
+     - Netlist of the top with the scan chains stitched, the tiles as instances of ``npe_tile``
+   * - ``npe_top_ss.spef`` and the other corners
+     - Extracted parasitics of the top
+   * - ``npe_top_ss.func.sdc``, ``npe_top_ss.shift.sdc`` and the other corners
+     - Constraints of the routed top for each mode and corner, with the port budgets as plain numbers (see Hand-off constraints)
+   * - ``npe_tile.v``, ``npe_tile_ss.spef`` and the other corners
+     - Netlist and parasitics of the tile, for flat timing of both levels
+   * - ``npe_tile.gds``, ``npe_tile.lef``, ``npe_tile_ss.lib`` and the other corners
+     - The tile's own layout, abstract and timing models, for reference
 
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 20 65
+   :widths: 15 15 70
 
    * - Pin
      - Frequency
-     - Notes
+     - Use
    * - ``clk``
      - 1.0 GHz
-     - At the south-east corner, next to the read-channel PLL. Clocks everything but the ring node.
+     - South-east corner, next to the read-channel PLL. Clocks everything but the ring node.
    * - ``ring_clk``
      - 50 MHz
-     - On the south edge, asynchronous to ``clk``. Clocks the ring node and its registers.
+     - South edge, asynchronous to ``clk``. Clocks the ring node and its registers.
 
 In scan shift both clocks run at 100 MHz. Both clocks must run while either
 reset is asserted.
 
-The clock tree of the block has a mean insertion delay, from the ``clk`` pin to
-its registers, of about 450 ps at SS by plan. The final layout gives ... ps at
-SS and ... ps at FF; see the runs table.
+The port budgets of the block count from the mean clock arrival at its
+registers, not from the clock pin. The mean is taken over the rising-edge
+registers of the top level on that clock, each midway between its early and
+late arrival with the 5% derate, on the built tree. The tiles, the SRAMs and
+the clock gates are left out. The figures below are the sign-off command's, on
+its own extraction of the routed top (run 10, commit 2ba621e).
+
+.. list-table:: Mean clock arrival at the registers (ps)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 518.2
+     - 386.7
+     - 313.5
+   * - ``ring_clk``
+     - 173.4
+     - 126.7
+     - 101.1
+
+The detector must be clocked so that its own registers see ``clk`` at that
+same mean arrival, at every corner. In other words, the SoC's tree balances
+the ``clk`` pin of each instance as a sink whose insertion delay is the
+figure above, against the detector's registers. The ``det_`` budgets assume no
+offset between the two. An offset of ``d`` either way takes ``d`` from the
+setup margin of one direction and from the hold margin of the other. The
+registers on the ``det_`` paths lie within 17.1 ps of the mean at SS (run 10),
+so the mean is a fair stand-in for each of them.
+
+Across both levels every flop sees at most 581.1 ps of insertion delay at SS
+and 386.9 ps at FF, and the skew over all flops is 115.2 ps at SS and 104.2 ps
+at FF against the 100 ps target (flat timing of runs 09 and 10). The skew miss
+is open and lies inside the block, so it does not change the port budgets.
 
 Detector interface timing
 =========================
 
-The ``det_`` ports are on the west edge. Inputs have 400 ps of input delay and
-outputs 450 ps of output delay, counted from the mean clock arrival at the
-registers of the block rather than from the ``clk`` pin. The block was timed
-with a BUFx2 driving each input and 5 fF on each output.
+The ``det_`` ports are on the west edge. The inputs have 400 ps of input delay
+and the outputs 450 ps of output delay, both counted from the mean arrival
+above, and the minimum delay for hold is 0 ps on both. The block was timed with a BUFx2 driving each
+input and 5 fF on each output, with 30 ps of setup and 10 ps of hold
+uncertainty and 5% derate early and late.
 
-The detector must therefore be clocked so that its registers see the clock at
-that same mean arrival, which is the mean insertion delay above after the edge
-reaches the ``clk`` pin of the block, at the same corner. In other words, the
-SoC tree balances the ``clk`` pin of the block as a sink with that insertion
-delay against the detector's registers. The budgets assume no offset between
-the two. An offset of ``d`` either way takes ``d`` from the setup margin of one
-direction and from the hold margin of the other. The Liberty views carry the
-insertion delay in their arcs, so SoC timing with those views shows any offset.
+For example, at SS a detector register launches a sample at its own clock
+edge, 518.2 ps after the edge at the ``clk`` pin, and the sample may reach the
+``det_smp_data`` pins up to 400 ps after that. In the other direction a tap
+leaves a block register at about the same arrival and reaches the ``det_tap``
+pins within 1000 - 450 - 30 = 520 ps, which leaves 450 ps for the SoC's wiring
+and the detector's setup.
+
+There is no back-pressure on any port: the detector must take every
+``det_tap`` output and ``det_head_busy`` change in the cycle in which it is
+offered.
+
+Hand-off constraints
+--------------------
+
+The sign-off SDC in ``constraints/`` finds the register nearest the mean
+arrival on the built tree and sets every port budget against that register's
+arrival. It does so with a helper of the sign-off command, which the SoC does
+not have. The hand-off SDCs are written instead by
+``flow/npe_top/handoff_sdc.tcl``, one for each mode and corner: it reads the
+sign-off SDC on the routed top with its extracted parasitics and the tile
+views of that corner, and writes every budget as a delay from the clock edge at
+the pin. An input's delay is its budget plus the reference register's arrival,
+and an output's is its budget less that arrival, late for ``-max`` and early
+for ``-min``. The header of each file names the reference register and its
+arrivals. The files contain no ``source`` and read in a plain OpenSTA session.
+
+``make handoff`` accepts a hand-off SDC only if its port slacks match those of
+the sign-off SDC within 1 ps, each read in a separate session on the same
+netlist and parasitics (``flow/check_handoff_sdc.py``). On the layouts of runs
+09 and 10 all six files matched to within 0.01 ps at every port, and the
+comparison was seen to fail on a copy with one ``det_`` input 2 ps late
+(``make handoff-sdc-bad``). The functional files take these reference
+registers:
+
+.. list-table:: Reference registers of the functional hand-off SDCs (ps)
+   :header-rows: 1
+   :widths: 10 14 46 15 15
+
+   * - Corner
+     - Clock
+     - Register
+     - Early arrival
+     - Late arrival
+   * - SS
+     - ``clk``
+     - ``u_feeder.u_data_word_reg.q[7]$_DFF_P_``
+     - 468.08
+     - 541.99
+   * - SS
+     - ``ring_clk``
+     - ``u_ring.u_status_receiver.data_out[11]$_DFF_P_``
+     - 154.25
+     - 181.06
+   * - TT
+     - ``clk``
+     - ``u_tapbus.g_hold[3].u_hold_reg.q[7]$_DFF_P_``
+     - 347.23
+     - 402.61
+   * - TT
+     - ``ring_clk``
+     - ``u_ring.u_regs.held_byte[3]$_DFFE_PP_``
+     - 113.38
+     - 130.75
+   * - FF
+     - ``clk``
+     - ``u_feeder.g_table[6].u_entry_reg.q[0]$_DFF_P_``
+     - 281.24
+     - 324.03
+   * - FF
+     - ``ring_clk``
+     - ``u_ring.u_status_receiver.data_out[40]$_DFF_P_``
+     - 89.93
+     - 104.44
+
+The shift-mode files name their own registers, within 4.5 ps of these.
+
+These arrivals come from the layout tool's extraction, which the hand-off
+parasitics and Liberty views share. The sign-off command's extraction reads the
+clock tree of the same layout about 13 ps later at SS (a mean of 518.2 ps, where
+the reference register above sits at 505.0 ps midway between early and late),
+so a hand-off SDC and the sign-off SDC differ by that much in their numbers,
+while each matches the parasitics that it was read with.
+
+Liberty views
+-------------
+
+Each view is an extracted timing model written with one corner loaded, from
+the constraints of the functional mode without their driving cells. Its setup
+and hold arcs at the inputs already carry the block's 5% derate. Its
+clock-to-output arcs are nominal, with the early value in the arc marked by
+``sdf_cond``, and take the SoC's own cell derate like those of any cell. The
+clock pins also have ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+(335.9 and 485.1 ps for a rising ``clk`` at SS with no input transition). These
+are not the mean arrival at the registers, and a SoC tree that balanced on them
+would clock the detector 20 to 33 ps early against the ``det_`` reference,
+so it must balance on the mean arrival instead.
+
+``make liberty-check`` compares the SS and FF views with flat timing of the
+routed netlists and parasitics that they were written from, at every ``det_``
+and ring port: setup and hold at the inputs, the late and early clock to output
+at the outputs. Both sessions use ideal input transitions, 5 fF of load and the
+5% derate, and no uncertainty. A view passes where every figure lies within
+10 ps of flat timing. On the layouts of runs 09 and 10:
+
+.. list-table:: Liberty views less flat timing, largest difference (ps)
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Corner
+     - Input setup
+     - Input hold
+     - Late clock to output
+     - Early clock to output
+   * - SS
+     - +8.4 (``ring_in_data[5]``)
+     - +5.9 (``ring_in_frame``)
+     - +1.3 (``det_tap_valid[1]``)
+     - +0.3 (``det_tap_coef[10]``)
+   * - FF
+     - +4.3 (``ring_in_data[5]``)
+     - +2.6 (``ring_in_frame``)
+     - +0.6 (``det_tap_coef[6]``)
+     - -0.4 (``det_head_busy``)
+
+A positive difference in setup or hold is a pessimistic view. The check was
+seen to fail on a copy of the SS view whose setup at ``det_smp_valid`` was
+20 ps shorter (``make liberty-check-bad``).
+
+The same sessions on the sign-off run's own netlists and parasitics found the
+SS view up to 22.6 ps more pessimistic in setup, and up to 15.9 ps short in hold
+and 17.1 ps short in late clock to output. Flat timing on the two extractions
+differs by nearly as much, so the views follow the layout tool's extraction
+rather than sign-off's, and the SoC should allow 20 ps at the ports until
+they are written from the same extraction as sign-off.
 
 Resets
 ======
 
 Both resets are active low and asynchronous to both clocks. Each passes a
 two-flop synchronizer inside the block, and all logic resets synchronously.
+Both clocks must run during either reset.
 
 .. list-table::
    :header-rows: 1
@@ -64,92 +266,211 @@ two-flop synchronizer inside the block, and all logic resets synchronously.
      - Effect alone
    * - ``rst_n``
      - 4 ``clk`` cycles and 3 ``ring_clk`` cycles (60 ns)
-     - Clears the main domain, the parked samples, the counters and the saved-head record. The ring registers stay, and the block sends them to the main domain again after the reset.
+     - Clears the main domain: the parked samples, the tiles' factors, the counters, the current head and the saved-head record. The ring registers keep their values and are sent to the main domain again after the reset.
    * - ``ring_rst_n``
      - 3 ``ring_clk`` cycles (60 ns)
-     - Clears the ring registers. The main domain keeps its configuration and its traffic.
+     - Clears the ring registers and discards a frame in progress. The main domain keeps its configuration and its traffic.
 
-During ``rst_n`` the ``det_`` inputs are ignored, ``det_head_busy`` is 1 and
-``det_tap_valid`` is 0. During ``ring_rst_n`` the ring input is ignored and
-``ring_out_frame`` is 0. A ring reset breaks the chain to the downstream
-instance for its duration. After power-up both resets are held for their
-minimum length before the configuration is written. After ``ring_rst_n`` alone,
-software writes every configuration register again with CONTROL last, as the
-interface specification describes. In ``scan_mode`` both synchronized resets
-are held inactive.
+At the ports, counted in cycles of the reset's own clock from ``q``, the first
+cycle with the pin low, to ``r``, the first cycle with it high again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 55
+
+   * - Reset
+     - Cycles
+     - Ports
+   * - ``rst_n``
+     - ``q`` to ``r + 1``
+     - A ``det_`` transfer has no effect and is not counted
+   * - ``rst_n``
+     - ``q + 2`` to ``r + 1``
+     - ``det_head_busy`` is 1 and ``det_tap_valid`` is 0. The ring keeps passing frames.
+   * - ``rst_n``
+     - From ``r + 2``
+     - ``det_`` transfers are taken. Each stream starts again with a marked pair (``det_smp_first``, ``det_dec_first``).
+   * - ``ring_rst_n``
+     - ``q + 2`` to ``r + 1``
+     - ``ring_in`` is ignored
+   * - ``ring_rst_n``
+     - ``q + 3`` to ``r + 2``
+     - ``ring_out_data`` and ``ring_out_frame`` are 0, so the chain to the next instance is broken
+   * - ``ring_rst_n``
+     - From ``r + 2``
+     - A byte on ``ring_in`` leaves on ``ring_out`` in the next cycle
+
+After power-up both resets are held for at least their minimum length with both
+clocks running. They may end in either order: the testbench starts every run
+with both resets at lengths of three to six ring cycles. Configuration is
+written once both have ended, with CONTROL last, as the programming sequence of
+the interface specification gives it. Either reset may also be asserted alone
+at any time. After ``rst_n`` alone no software action is needed. After
+``ring_rst_n`` alone, software writes every configuration register again,
+CONTROL last. In ``scan_mode`` both synchronized resets are held inactive.
 
 Configuration ring
 ==================
 
-The ring is a daisy chain of 8-bit stages through the two instances.
+The ring is a daisy chain of 8-bit stages through the two instances, clocked by
+``ring_clk`` at 50 MHz.
 
 .. code-block:: text
 
    ring master -> ring_in (instance 0) ring_out -> ring_in (instance 1) ring_out -> ring master
 
-Each instance passes every byte on one ring cycle later and decrements the hop
-count in byte 0 of a frame. A frame with hop count 0 therefore addresses the
+A frame is four bytes in consecutive ring cycles, with ``ring_in_frame`` high
+during byte 0: a hop count, ``{write, address[6:0]}`` and two data bytes, low
+byte first. Each instance passes every byte on one ring cycle later and
+decrements the hop count in byte 0 of a frame, and the instance that receives
+hop count 0 executes the frame. A frame with hop count 0 therefore addresses the
 first instance in the chain and one with hop count 1 the second, so the
 identical instances need no strap. The master sees its frame again two ring
 cycles later with the hop count lowered by two, and a read returns its data in
-bytes 2 and 3.
+bytes 2 and 3. Frames may follow each other without a gap.
 
 The ring pins are on the south edge, with half the ring period (10 ns) of input
-and output delay each. The connection from one instance to the next is a plain
-flop-to-flop path on ``ring_clk``, so the SoC keeps the ``ring_clk`` skew
-between the two instances and the master small against 10 ns.
+and output delay from the mean ``ring_clk`` arrival above. The connection from
+one instance to the next is a plain register-to-register path on ``ring_clk``,
+so the SoC keeps the ``ring_clk`` skew between the two instances and the master
+small against 10 ns.
 
 Scan
 ====
 
 Scan is muxed-D full scan on every flop except the first stages of the
 synchronizers. ``scan_mode`` is held at 1 throughout test and at 0 in
-functional operation, and ``scan_en`` selects shift. Each instance has
-``SCAN_CHAINS`` chains, now 44, at most about 1,200 flops each: five for each
-tile, three for the main domain of the top and one for the ring domain, which
-shifts on ``ring_clk``. The bit order of ``scan_in`` and ``scan_out`` is given in
-the interface specification. The scan pins are on the south edge and have half
-the shift period (5 ns) of input and output delay. The first synthesis gives
-the final chain count; see the runs table.
+functional operation, where ``scan_en`` is also 0. ``scan_en`` at 1 selects
+shift, at up to 100 MHz on both clocks, and every scan port has half the shift
+period (5 ns) of input and output delay. The chains of the tiles and of the top
+run straight between top ports, and no chain mixes the two clocks.
 
-Hand-off views
-==============
-
-The Makefile builds every view from a clean checkout.
-
-.. list-table::
+.. list-table:: Scan chains (the layouts of runs 09 and 10)
    :header-rows: 1
-   :widths: 20 80
+   :widths: 30 30 15 25
 
-   * - View
-     - Content
-   * - GDS
-     - Full layout of the top with the eight tiles and the SRAM macros merged
-   * - LEF
-     - Abstract of the top, with the pins and the obstructions up to M9
-   * - Liberty, SS
-     - Timing model at 0.63 V and 100 C, written from the final layout
-   * - Liberty, FF
-     - Timing model at 0.77 V and 0 C, written from the final layout
-   * - Netlist
-     - Verilog netlist of the top and the tile, with the scan chains stitched
-   * - SPEF
-     - Extracted parasitics of each level
-   * - SDC
-     - Constraints of the top for the functional and the scan-shift mode
+   * - ``scan_in`` and ``scan_out`` bits
+     - Chains
+     - Clock
+     - Flops in each chain
+   * - ``[6i +: 6]`` for tile ``i`` (0 to 7)
+     - Six chains of ``u_tile<i>``
+     - ``clk``
+     - 1,150 (five), 1,148 (the last)
+   * - ``[48 +: 3]``
+     - Main domain of the top
+     - ``clk``
+     - 683, 683, 681
+   * - ``[51]``
+     - Ring domain of the top
+     - ``ring_clk``
+     - 225
 
-Each Liberty view is written in a run with that one corner loaded. The SRAM
-macros have only a typical view, so their timing carries a 10% derate, and
-figures that rest on them are estimates.
+The ASAP7 scan flop has only an inverted output, so a chain passes its data
+inverted where it holds an odd number of inversions. The tile chains come out
+true and the four chains of the top inverted (``make scan-flush-top``).
 
 Power
 =====
 
-The top carries its power mesh on M8 and M9, and its supply pins are on M9. The
-static IR drop inside the block is held to 2.0% at the top and 1.0% in the
-tiles, 3% in all from the supply pins of the block. The drop of the SoC grid up
-to those pins is outside that budget.
+The block has one supply, VDD, and its ground VSS, both on M9 straps that run
+north to south over the whole die. The figures below come from the sustained
+workload of the testbench, two updates per cycle, at TT (0.7 V).
 
-For the IR analysis each 64x256 SRAM counts 4 mW and each 256x64 SRAM 3 mW, 38
-mW for the ten macros of one instance. Both figures are estimates. The
-sustained workload gives ... mW for one instance; see the runs table.
+.. list-table:: Workload power at TT (run 10, the tiles from run 09)
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Part
+     - Power (mW)
+     - Note
+   * - Whole instance, on VDD and back on VSS
+     - 146.9
+     - About 210 mA on each rail
+   * - Eight tiles
+     - 76.2
+     - 9.53 mW each, from the tile's own run
+   * - The top's own cells
+     - 4.5
+     -
+   * - Ten SRAMs
+     - 66.2
+     - Estimate: the sign-off command counts 28.2 mW from their views and the 38.0 mW of the figures below
+
+The static IR drop inside the block is held to 2.0% at the top and 1.0% in the
+tiles, 3% per rail from the block's supply pins. Runs 09 and 10 gave 0.34% (VDD)
+and 0.29% (VSS) in the tile and 1.34% and 1.27% at the top. The top's
+analysis counts each 64x256 SRAM at 4 mW and each 256x64 SRAM at 3 mW, 38 mW in
+all, and these figures are estimates.
+
+That analysis feeds each rail at fixed points on its M9 straps, standing in for
+the SoC's bumps over the block, and the SoC's supply must reach the block at
+least as densely. The drop of the SoC's grid up to these points is outside the
+block's 3%.
+
+.. list-table:: Supply feed points of the IR analysis (um, from the block's origin, unmirrored)
+   :header-rows: 1
+   :widths: 12 12 38 38
+
+   * - Rail
+     - Points
+     - x
+     - y
+   * - VDD
+     - 104
+     - 9.36 + 43.2 ``i``, ``i`` = 0 to 12
+     - 21.6 + 43.2 ``j``, ``j`` = 0 to 7
+   * - VSS
+     - 84
+     - 27.76 + 43.2 ``i``, ``i`` = 0 to 11
+     - 43.2 + 43.2 ``j``, ``j`` = 0 to 6
+
+Layout
+======
+
+The top is 540.000 x 337.500 um. All signal pins are on its edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 10 35
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position (um, unmirrored)
+   * - ``det_*`` (98 pins)
+     - West
+     - M4
+     - y from 163.4 to 179.1
+   * - ``clk``
+     - South
+     - M5
+     - x = 536.0, at the south-east corner
+   * - ``ring_clk``, ``ring_in_*``, ``ring_out_*``, ``rst_n``, ``ring_rst_n``, ``scan_mode``
+     - South
+     - M5
+     - x from 185.8 to 190.5
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - South
+     - M5
+     - x from 83.5 to 530.9
+   * - VDD, VSS
+     - Over the die
+     - M9
+     - 1.0 um straps running the full height, each rail every 5.4 um, the two interleaved
+
+The top's signals route on M2 to M7 over the tiles and SRAMs, and its supply
+mesh takes M8 and M9, so the abstract obstructs M1 to M9 over the whole die.
+The SoC routes no signal over the block. Its supply joins the block from above,
+on the M9 straps.
+
+The block keeps the row and layer directions of the kit, so it may be placed
+in the orientations R0, MX, MY and R180, which keep its rows horizontal, but
+never rotated by 90 degrees, which would turn its M4 and M5 pins across their
+tracks. The clock pin is then at the south-east corner (R0), south-west (MY),
+north-east (MX) or north-west (R180). For example, with one instance in R0 and
+the other in MY side by side, the two clock pins meet at a PLL between their
+southern corners, and the ``det_`` edges face outwards. The supply feed points
+above move with the orientation. The top places its own tiles and SRAMs with
+their origins on the 48 nm grid of M4 and M5, and the SoC places the block on
+the same grid.
