@@ -1,7 +1,7 @@
 # Tool commands of the flow. The Makefile names the targets; this file says which program runs
 # each step: gatesyn for synthesis, laypnr for layout, eqcheck for equivalence, openroad for
-# pictures, parasitic estimates and the extraction of the top's trial layout, sta for flat timing
-# and the hand-off's timing sessions.
+# pictures, parasitic estimates, the extraction of the top's trial layout and the hand-off SDC,
+# sta for flat timing and the hand-off checks.
 
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
@@ -148,9 +148,10 @@ $(BUILD)/npe_top/views/npe_top.lef: $(BUILD)/npe_top/final.odb flow/npe_top/view
 	$(call layout_stage,npe_top,flow/npe_top/views.tcl,views_TT,CORNER=TT)
 	$(call layout_stage,npe_top,flow/npe_top/views.tcl,views_FF,CORNER=FF)
 
-# hand-off SDC of one corner and mode, from a timing session on the routed top with its
+# hand-off SDC of one corner and mode, from an OpenROAD session on the routed top with its
 # extracted parasitics and the tile views of that corner
-# The same timer compares its port slacks with the sign-off SDC's.
+# OpenROAD reads the sign-off SDC as sign-off does, and sta reads the written one.
+HANDOFF_WRITER := $(OPENROAD) -no_splash -threads 2 -exit
 HANDOFF_TIMER := $(STA) -no_splash -threads 2 -exit
 
 $(BUILD)/npe_top/views/npe_top_%.sdc: $(BUILD)/npe_top/views/npe_top.lef $(BUILD)/npe_top/final.v \
@@ -158,8 +159,9 @@ $(BUILD)/npe_top/views/npe_top_%.sdc: $(BUILD)/npe_top/views/npe_top.lef $(BUILD
 	@echo "== npe_top hand-off SDC $*"
 	@corner=$(word 1,$(subst ., ,$*)); mode=$(word 2,$(subst ., ,$*)); \
 	if MODE=$$mode CORNER=$$(echo $$corner | tr a-z A-Z) NETLIST=$(BUILD)/npe_top/final.v \
-	  SPEF=$(BUILD)/npe_top/npe_top_$$corner.spef TILE_LIB=$(BUILD)/npe_tile/views/npe_tile_$$corner.lib OUT=$@.tmp \
-	  $(HANDOFF_TIMER) flow/npe_top/handoff_sdc.tcl > $(@D)/handoff_sdc_$*.log 2>&1; \
+	  SPEF=$(BUILD)/npe_top/npe_top_$$corner.spef TILE_LIB=$(BUILD)/npe_tile/views/npe_tile_$$corner.lib \
+	  TILE_LEF=$(BUILD)/npe_tile/views/npe_tile.lef OUT=$@.tmp \
+	  $(HANDOFF_WRITER) flow/npe_top/handoff_sdc.tcl > $(@D)/handoff_sdc_$*.log 2>&1; \
 	then mv $@.tmp $@; else tail -20 $(@D)/handoff_sdc_$*.log; rm -f $@.tmp; exit 1; fi
 
 # layout pictures from the DEF, placed and routed
