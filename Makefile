@@ -78,9 +78,10 @@ $(TOP)/npe_top_%.spef: $(TOP)/views/npe_top.lef ;
 $(TILE)/views/npe_tile_%.lib: $(TILE)/views/npe_tile.lef ;
 $(TILE)/npe_tile_%.spef: $(TILE)/views/npe_tile.lef ;
 
-# The hand-off SDC of each corner and mode comes with the sign-off SDC's port slacks, which it
-# must match within 1 ps in a session that never reads the sign-off helper.
-HANDOFF_SDC_CHECK = python3 flow/check_handoff_sdc.py --timer "$(HANDOFF_TIMER)"
+# The hand-off SDC of each corner and mode must give the sign-off SDC's port slacks within 1 ps,
+# in a plain timing session that never reads the sign-off helper.
+HANDOFF_SDC_CHECK = python3 flow/check_handoff_sdc.py --timer "$(HANDOFF_TIMER)" --sign-off-timer "$(HANDOFF_WRITER)" \
+  --tile-lef $(TILE)/views/npe_tile.lef
 handoff_corner = $(word 1,$(subst ., ,$(1)))
 handoff_mode = $(word 2,$(subst ., ,$(1)))
 

@@ -19,11 +19,13 @@ def slack(text):
     return math.inf if text.upper() == "INF" else float(text)
 
 
-def session(args, sdc, log):
+def session(args, timer, sdc, log, abstracts):
     environment = {**os.environ, "CORNER": args.corner, "NETLIST": args.netlist, "SPEF": args.spef,
                    "TILE_LIB": args.tile_lib, "SDC": sdc}
+    if abstracts:
+        environment["TILE_LEF"] = args.tile_lef
     with open(log, "w") as handle:
-        code = subprocess.run(shlex.split(args.timer) + ["flow/npe_top/port_slacks.tcl"], env=environment,
+        code = subprocess.run(shlex.split(timer) + ["flow/npe_top/port_slacks.tcl"], env=environment,
                               stdout=handle, stderr=subprocess.STDOUT).returncode
     slacks = {}
     done = False
@@ -42,11 +44,14 @@ def session(args, sdc, log):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--timer", required=True, help="command that runs a Tcl script in the timer")
+    parser.add_argument("--timer", required=True, help="command that runs a Tcl script in a plain timer, for the hand-off SDC")
+    parser.add_argument("--sign-off-timer", required=True,
+                        help="command that runs a Tcl script in OpenROAD, for the sign-off SDC with the abstracts")
     parser.add_argument("--corner", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True)
     parser.add_argument("--tile-lib", required=True)
+    parser.add_argument("--tile-lef", required=True)
     parser.add_argument("--sign-off-sdc", required=True)
     parser.add_argument("--handoff-sdc", required=True)
     parser.add_argument("--work", required=True)
@@ -56,7 +61,7 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     name = os.path.basename(args.handoff_sdc)
 
-    missing = [path for path in (args.netlist, args.spef, args.tile_lib, args.sign_off_sdc, args.handoff_sdc)
+    missing = [path for path in (args.netlist, args.spef, args.tile_lib, args.tile_lef, args.sign_off_sdc, args.handoff_sdc)
                if not os.path.exists(path)]
     if missing:
         print(f"HANDOFF SDC FAIL: {', '.join(missing)} missing")
@@ -67,10 +72,12 @@ def main():
         print(f"HANDOFF SDC FAIL: {name} still needs the sign-off helper ('{helper.group(0).strip()}')")
         return 1
 
+    # The sign-off SDC is read as sign-off reads it, and the hand-off SDC in a plain timer.
     stem = os.path.join(args.work, os.path.splitext(name)[0])
+    jobs = [(args.sign_off_timer, args.sign_off_sdc, f"{stem}.sign_off.log", True),
+            (args.timer, args.handoff_sdc, f"{stem}.handoff.log", False)]
     with ThreadPoolExecutor(max_workers=2) as pool:
-        sign_off, handoff = pool.map(lambda job: session(args, *job),
-                                     [(args.sign_off_sdc, f"{stem}.sign_off.log"), (args.handoff_sdc, f"{stem}.handoff.log")])
+        sign_off, handoff = pool.map(lambda job: session(args, *job), jobs)
     errors = [f"{label}: {error}" for label, (_, error) in (("sign-off SDC", sign_off), ("hand-off SDC", handoff)) if error]
     if errors:
         for error in errors:

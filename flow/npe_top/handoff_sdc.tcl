@@ -7,6 +7,12 @@ set corner $::env(CORNER)
 set sign_off_sdc constraints/npe_top.$mode.sdc
 
 # routed top with the tiles as their views of this corner
+# The abstracts make the tiles and SRAMs blocks, which the sign-off helper leaves out of the
+# mean arrival, as sign-off does.
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach lef $sram_lefs { read_lef $lef }
+read_lef $::env(TILE_LEF)
 foreach lib [cell_libraries $corner] { read_liberty $lib }
 foreach lib $sram_libs { read_liberty $lib }
 read_liberty $::env(TILE_LIB)
