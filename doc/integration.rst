@@ -142,8 +142,10 @@ for ``-min``. The header of each file names the reference register and its
 arrivals. The files contain no ``source`` and read in a plain OpenSTA session.
 
 ``make handoff`` accepts a hand-off SDC only if its port slacks match those of
-the sign-off SDC within 1 ps, each read in a separate session on the same
-netlist and parasitics (``flow/check_handoff_sdc.py``). On the layouts of runs
+the sign-off SDC within 1 ps on the same netlist and parasitics
+(``flow/check_handoff_sdc.py``). The sign-off SDC is read in OpenROAD with the
+abstracts of the tiles and SRAMs, as sign-off reads it, and the hand-off SDC in
+a plain OpenSTA session. On the layouts of runs
 09 and 10 all six files matched to within 0.01 ps at every port, and the
 comparison was seen to fail on a copy with one ``det_`` input 2 ps late
 (``make handoff-sdc-bad``). The functional files take these reference
@@ -160,9 +162,9 @@ registers:
      - Late arrival
    * - SS
      - ``clk``
-     - ``u_feeder.u_data_word_reg.q[7]$_DFF_P_``
-     - 468.08
-     - 541.99
+     - ``u_feeder.access_bits[1]$_DFF_P_``
+     - 470.29
+     - 542.28
    * - SS
      - ``ring_clk``
      - ``u_ring.u_status_receiver.data_out[11]$_DFF_P_``
@@ -170,9 +172,9 @@ registers:
      - 181.06
    * - TT
      - ``clk``
-     - ``u_tapbus.g_hold[3].u_hold_reg.q[7]$_DFF_P_``
-     - 347.23
-     - 402.61
+     - ``u_dispatch.g_station[2].g_onward.u_data_reg.q[23]$_DFF_P_``
+     - 349.33
+     - 402.30
    * - TT
      - ``ring_clk``
      - ``u_ring.u_regs.held_byte[3]$_DFFE_PP_``
@@ -180,9 +182,9 @@ registers:
      - 130.75
    * - FF
      - ``clk``
-     - ``u_feeder.g_table[6].u_entry_reg.q[0]$_DFF_P_``
-     - 281.24
-     - 324.03
+     - ``u_feeder.pending_valid$_DFFE_PP_``
+     - 282.74
+     - 323.94
    * - FF
      - ``ring_clk``
      - ``u_ring.u_status_receiver.data_out[40]$_DFF_P_``
@@ -193,8 +195,8 @@ The shift-mode files name their own registers, within 4.5 ps of these.
 
 These arrivals come from the layout tool's extraction, which the hand-off
 parasitics and Liberty views share. The sign-off command's extraction reads the
-clock tree of the same layout about 13 ps later at SS (a mean of 518.2 ps, where
-the reference register above sits at 505.0 ps midway between early and late),
+clock tree of the same layout about 12 ps later at SS (a mean of 518.2 ps, where
+the reference register above sits at 506.3 ps midway between early and late),
 so a hand-off SDC and the sign-off SDC differ by that much in their numbers,
 while each matches the parasitics that it was read with.
 
