@@ -104,7 +104,7 @@ so the mean is a fair stand-in for each of them.
 Across both levels every flop sees at most 581.1 ps of insertion delay at SS
 and 386.9 ps at FF, and the skew over all flops is 115.2 ps at SS and 104.2 ps
 at FF against the 100 ps target (flat timing of runs 09 and 10). The skew miss
-is open and lies inside the block, so it does not change the port budgets.
+is open. It lies inside the block and does not change the port budgets.
 
 Detector interface timing
 =========================
@@ -245,12 +245,13 @@ A positive difference in setup or hold is a pessimistic view. The check was
 seen to fail on a copy of the SS view whose setup at ``det_smp_valid`` was
 20 ps shorter (``make liberty-check-bad``).
 
-The same sessions on the sign-off run's own netlists and parasitics found the
-SS view up to 22.6 ps more pessimistic in setup, and up to 15.9 ps short in hold
-and 17.1 ps short in late clock to output. Flat timing on the two extractions
-differs by nearly as much, so the views follow the layout tool's extraction
-rather than sign-off's, and the SoC should allow 20 ps at the ports until
-they are written from the same extraction as sign-off.
+The same check on the sign-off run's own netlists and parasitics fails at 128
+port figures. There the SS view is up to 22.6 ps more pessimistic in setup, and
+up to 15.9 ps short in hold and 17.1 ps short in late clock to output (11.8,
+11.6 and 14.8 ps at FF). Flat timing on the two extractions differs by nearly
+as much, so the views follow the layout tool's extraction rather than
+sign-off's. Until they are written from the same extraction as sign-off, the
+SoC should keep 20 ps of margin at these ports.
 
 Resets
 ======
@@ -297,7 +298,7 @@ cycle with the pin low, to ``r``, the first cycle with it high again:
      - ``ring_in`` is ignored
    * - ``ring_rst_n``
      - ``q + 3`` to ``r + 2``
-     - ``ring_out_data`` and ``ring_out_frame`` are 0, so the chain to the next instance is broken
+     - ``ring_out_data`` and ``ring_out_frame`` are 0, which breaks the chain to the next instance
    * - ``ring_rst_n``
      - From ``r + 2``
      - A byte on ``ring_in`` leaves on ``ring_out`` in the next cycle
@@ -368,7 +369,7 @@ run straight between top ports, and no chain mixes the two clocks.
      - ``ring_clk``
      - 225
 
-The ASAP7 scan flop has only an inverted output, so a chain passes its data
+The ASAP7 scan flop has only an inverted output, and a chain passes its data
 inverted where it holds an odd number of inversions. The tile chains come out
 true and the four chains of the top inverted (``make scan-flush-top``).
 
@@ -462,11 +463,11 @@ The top is 540.000 x 337.500 um. All signal pins are on its edges:
      - 1.0 um straps running the full height, each rail every 5.4 um, the two interleaved
 
 The top's signals route on M2 to M7 over the tiles and SRAMs, and its supply
-mesh takes M8 and M9, so the abstract obstructs M1 to M9 over the whole die.
-The SoC routes no signal over the block. Its supply joins the block from above,
-on the M9 straps.
+mesh takes M8 and M9. The abstract therefore obstructs M1 to M9 over the whole
+die, and the SoC routes no signal over the block. Its supply joins the block
+from above, on the M9 straps.
 
-The block keeps the row and layer directions of the kit, so it may be placed
+The block must keep the row and layer directions of the kit. It may be placed
 in the orientations R0, MX, MY and R180, which keep its rows horizontal, but
 never rotated by 90 degrees, which would turn its M4 and M5 pins across their
 tracks. The clock pin is then at the south-east corner (R0), south-west (MY),
