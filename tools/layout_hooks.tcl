@@ -4,6 +4,10 @@
 if {[info exists clock_max_skew]} {
   set tree_options [list -max_skew $clock_max_skew]
 }
+# slew that the leaves of the tree aim at, at the registers
+if {[info exists clock_max_slew]} {
+  lappend tree_options -max_slew $clock_max_slew
+}
 
 # The top's clock tree and routing stages call the procedures below.
 
@@ -25,6 +29,7 @@ proc pin_clock_arrival {pin corner clock} {
 
 # The tree builder spends skew on timing unless a limit bounds it.
 proc build_clock_tree {max_skew args} {
+  if {[info exists ::clock_max_slew]} { lappend args -max_slew $::clock_max_slew }
   clock_tree_synthesis {*}$args -max_skew $max_skew
 }
 
