@@ -48,7 +48,7 @@ KLAYOUT ?= klayout
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 TOP_LEFS = $(shell echo 'source flow/common/platform.tcl; puts "$$tech_lef $$cell_lefs $$sram_lefs"' | tclsh) \
   $(abspath $(TILE)/views/npe_tile.lef)
-TOP_CELL_GDS = $(foreach vt,L R,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_CELL_GDS = $(shell echo 'source flow/common/platform.tcl; puts [lmap vt $$vt_flavours { string cat $$asap7_dir/gds/asap7sc7p5t_28_ $$vt _220121a.gds }]' | tclsh)
 
 $(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds flow/npe_top/gds.py
 	@echo "== npe_top GDS"

@@ -32,12 +32,22 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   }
 }
 
+# clock gates in SLVT, ahead of the tree so that it balances on them
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    $inst swapMaster [[ord::get_db] findMaster [clock_cell $master]]
+  }
+}
+
 # tree
 # Options that only the layout tool offers come from its hook file, which flow.mk names.
 set tree_options {}
 if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
+unset_dont_use [get_lib_cells [concat $clock_root_buffer $clock_buffers]]
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_options
+set_dont_use $dont_use_cells
 report_cts -out_file $build_dir/cts_tree.rpt
 
 # Port budgets count from the mean arrival at the registers, which the tree has just set.

@@ -3,8 +3,14 @@
 # Clock wires are estimated on the layers that the trunks take, not at the platform's 51 ohm/um.
 set clock_wire_layers {M6 M5}
 
-set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_buffers {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# The tree's buffers and gates are SLVT, and its leaves aim at a slew of 40 ps at SS (36 ps by
+# default), which lets each leaf drive more registers. On the placed tile the registers' mean
+# latency at SS came to 231 ps with SLVT alone and to 203 ps with both, against 240 ps in LVT
+# (run 11). The tree builder answers small changes of the aim with a level more or less, so the
+# aim was read at 40 to 47 ps (203 to 224 ps).
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_max_slew 40
 set clock_max_skew 15
 
 set port_buffer BUFx4_ASAP7_75t_R

@@ -50,6 +50,9 @@ foreach corner {SS FF} {
 }
 load_corners place $lead_views
 set_dont_use $dont_use_cells
+# The clock cells are SLVT, which the other cells may not use.
+set clock_cells [concat $clock_buffers $pad_buffers $root_delay_buffers [lmap {x y master} $trunk_points { set master }]]
+unset_dont_use [get_lib_cells [lsort -unique $clock_cells]]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -70,11 +73,19 @@ foreach inst [$block getInsts] {
   [$inst findITerm clk] disconnect
 }
 
+# clock gates in SLVT, ahead of the tree so that it balances on them
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    $inst swapMaster [[ord::get_db] findMaster [clock_cell $master]]
+  }
+}
+
 # tree
 # The SRAM clock pins are balanced to the registers less the insertion delay that their views
 # give.
 estimate_parasitics -placement
-build_clock_tree $tree_max_skew -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
+build_clock_tree $tree_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -distance_between_buffers $tree_buffer_distance {*}$tree_gate_options
 estimate_parasitics -placement
 
@@ -132,16 +143,14 @@ foreach {x y master} $trunk_points {
   lappend trunk_nets [list $x $previous]
   incr index
 }
+# Each tile column hangs on the trunk buffer that the settings name for it.
+set first_x [expr {[[[$block findInst u_tile0] getBBox] xMin] / double($dbu)}]
+set tile_pitch_x [expr {[[[$block findInst u_tile1] getBBox] xMin] / double($dbu) - $first_x}]
 foreach name $tile_clock_pins {
-  set iterm [[$block findInst $name] findITerm clk]
-  set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set nearest ""
-  foreach item $trunk_nets {
-    lassign $item x net
-    if {$nearest eq "" || abs($x - $pin_x) < abs([lindex $nearest 0] - $pin_x)} { set nearest $item }
-  }
-  $iterm connect [lindex $nearest 1]
+  set inst [$block findInst $name]
+  set column [expr {round(([[$inst getBBox] xMin] / double($dbu) - $first_x) / $tile_pitch_x)}]
+  set tap [dict get $tile_taps $column]
+  [$inst findITerm clk] connect [lindex $trunk_nets $tap 1]
 }
 estimate_parasitics -placement
 
@@ -279,6 +288,8 @@ foreach inst [$block getInsts] {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
+
+set_dont_use $dont_use_cells
 
 # constraints again
 # With the tree in place the port delays take the registers' mean arrival as reference.

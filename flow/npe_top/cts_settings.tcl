@@ -5,11 +5,16 @@ set clock_layers M5-M7
 
 # tree
 # A skew limit of 35 ps spares the builder about 60 ps of padding, and the registers still
-# spread by under 20 ps.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# spread by under 20 ps. The tree's buffers are SLVT, as are the trunk, its pads and the root
+# delays, and every clock gate before the tree is built. The root buffer and the gates' copies
+# stay LVT: with them in SLVT the routed registers spread by 39 ps at SS, against 18 ps
+# (runs 11, 13 and 14; the cause was not found).
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
 set tree_max_skew 35
 # Longer reaches between tree buffers take about 30 ps off the insertion delay of the top's
-# sparse rows, at the same skew.
+# sparse rows, at the same skew. Reaches of 80 um made the registers' tree 531 ps deep at SS,
+# against 364 ps with 120 um (run 13).
 set tree_buffer_distance 120
 # A clock gate may be copied next to each group of its registers: the feeder's pending-write
 # register, behind one gate, spread so far that its registers came 31 ps after all others
@@ -24,11 +29,17 @@ set tree_gate_options {-clone_clock_gates}
 # least per um: six buffers 120 um apart brought the far tiles their clock 357 ps after the
 # pin (flat timing of run 08).
 set trunk_points {
-  535.5 51.8 BUFx24_ASAP7_75t_L
-  535.5 168.9 BUFx24_ASAP7_75t_L
-  365.0 168.9 BUFx24_ASAP7_75t_L
-  185.4 168.9 BUFx24_ASAP7_75t_L
+  535.5 51.8 BUFx24_ASAP7_75t_SL
+  535.5 168.9 BUFx24_ASAP7_75t_SL
+  365.0 168.9 BUFx24_ASAP7_75t_SL
+  185.4 168.9 BUFx24_ASAP7_75t_SL
 }
+# Trunk buffer (index above) that drives each tile column's pins: the nearest one. With the last
+# buffer in the middle of column 1, driving columns 0 to 2, and column 3 on the third, every
+# column came through four buffers and similar wire: the tiles balanced within 12 ps at SS and
+# the FF skew fell from 90 to 78 ps, but the registers' routed tree spread by 39 ps and the SS
+# skew rose from 102 to 109 ps (runs 11 and 12).
+set tile_taps {0 3 1 3 2 2 3 1}
 # The trunk keeps the narrowest wire. The width table's next width (0.16 um) routed, and the
 # layout tool's extraction read it faster, but the sign-off command read the far tiles 50 ps
 # later than the layout tool did (skew 148.9 ps against 110.8 ps on the same layout); on the
@@ -36,10 +47,10 @@ set trunk_points {
 # Left to itself the router took the trunk along the crowded channel on M2 to M5, which made
 # the far tiles 50 ps late after extraction.
 set trunk_layers M6-M7
-set pad_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set pad_buffers {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 # cells that delay the root of the register tree when the trunk reaches the farthest tile later
 # than the registers less the tile's insertion delay
-set root_delay_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set root_delay_buffers {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 # The farthest tile may come this much (ps, SS) after the registers before they wait for it: a
 # root delay moves every register of the top, about 25 ps at the least, and with it the
 # insertion delay (604.0 ps with one on the four-buffer trunk, 582.9 ps without).
