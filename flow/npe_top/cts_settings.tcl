@@ -5,8 +5,8 @@ set clock_layers M5-M7
 
 # tree
 # A skew limit of 35 ps spares the builder about 60 ps of padding, and the registers still
-# spread by under 20 ps. The tree's buffers are SLVT, as are the trunk, its pads and the root
-# delays, and every clock gate before the tree is built. The root buffer and the gates' copies
+# spread by under 20 ps. The tree's buffers are SLVT, as are the trunk and every clock gate
+# before the tree is built. The root buffer and the gates' copies
 # stay LVT: with them in SLVT the routed registers spread by 39 ps at SS, against 18 ps
 # (runs 11, 13 and 14; the cause was not found).
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
@@ -47,10 +47,13 @@ set tile_taps {0 3 1 3 2 2 3 1}
 # Left to itself the router took the trunk along the crowded channel on M2 to M5, which made
 # the far tiles 50 ps late after extraction.
 set trunk_layers M6-M7
-set pad_buffers {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+# Pads and root delays are LVT, so that the clock balance after routing can make each of them
+# faster (SLVT) or slower (RVT) on the same footprint. With SLVT pads it could only slow the
+# early tiles, and its best left 95.6 ps of skew at SS against 89.0 ps (run 16).
+set pad_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 # cells that delay the root of the register tree when the trunk reaches the farthest tile later
 # than the registers less the tile's insertion delay
-set root_delay_buffers {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set root_delay_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # The farthest tile may come this much (ps, SS) after the registers before they wait for it: a
 # root delay moves every register of the top, about 25 ps at the least, and with it the
 # insertion delay (604.0 ps with one on the four-buffer trunk, 582.9 ps without).

@@ -1,4 +1,4 @@
-# npe_top detailed route, fill, and the final database, DEF and netlist
+# npe_top detailed route and fill
 
 source flow/common/setup.tcl
 source flow/npe_top/corners.tcl
@@ -16,43 +16,6 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# timing on extracted wires
-extract_for_timing $asap7_dir/rcx_patterns.rules
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set hold_count 0
-set hold_area 0.0
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  set cell_area [expr {$cell_area + $area}]
-  if {[string match hold* [$inst getName]]} {
-    incr hold_count
-    set hold_area [expr {$hold_area + $area}]
-  }
-}
-set report [open $build_dir/final_report.txt w]
-puts $report [format "hold buffers: %d cells, %.1f um2 of %.1f um2 (%.2f%%)" $hold_count $hold_area $cell_area \
-  [expr {100.0 * $hold_area / $cell_area}]]
-foreach corner {SS FF} {
-  lassign [latency_summary $corner] count low high mean spread
-  puts $report [format "%s: register latency %.1f to %.1f ps, mean %.1f, skew %.1f" $corner $low $high $mean $spread]
-  puts $report [slack_summary $corner]
-}
-foreach corner {SS FF} {
-  foreach side {max min} {
-    with_output_to_variable text { report_checks -path_delay $side -scenes $corner -format end -group_path_count 5 }
-    puts $report "== $corner $side\n$text"
-  }
-}
-close $report
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_tns -min
-
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+write_db $build_dir/detail_route.odb
+write_def $build_dir/detail_route.def
+write_verilog $build_dir/detail_route.v

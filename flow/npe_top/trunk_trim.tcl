@@ -2,7 +2,7 @@
 # clock tree stage balances on, from a trial layout built without a trim
 #
 # The routed arrival comes from the trial's parasitics as OpenROAD's extractor gives them
-# (flow/npe_top/trial_extract.tcl). The clock tree stage then balances each tile pin on its
+# (flow/common/openroad_extract.tcl). The clock tree stage then balances each tile pin on its
 # estimate plus the trim written here. Only the SS corner is balanced, as in the clock tree
 # stage.
 
@@ -10,7 +10,7 @@ source flow/common/setup.tcl
 source flow/npe_top/corners.tcl
 
 set ::clock_tree_built 1
-load_corners final
+load_corners detail_route
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

@@ -1,11 +1,10 @@
-# npe_top trial layout: parasitics of the routed DEF by OpenROAD's extractor, with the
-# platform's via resistances
+# Parasitics of a routed DEF by OpenROAD's extractor, with the platform's via resistances, as
+# the sign-off command extracts them
 #
 # The layout tool's own extraction read the top's register tree about 18 ps earlier at SS than
-# the sign-off command's extraction of the same layout, and the wide trunk 50 ps earlier; the
-# trim of the clock tree stage is measured on this extraction instead, which follows the
-# sign-off reading (flat timing of the four-buffer trunk: 585.5 ps of insertion on the layout
-# tool's extraction, 603.2 ps on sign-off's).
+# the sign-off command's extraction of the same layout (flat timing of the four-buffer trunk:
+# 585.5 ps of insertion on the layout tool's extraction, 603.2 ps on sign-off's). The top's
+# trunk trim and its clock balance are measured on this extraction instead.
 
 source flow/common/platform.tcl
 
