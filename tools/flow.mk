@@ -70,6 +70,8 @@ $(BUILD)/%/final.odb: $(BUILD)/%/detail_route.odb flow/common/final.tcl flow/%/r
 	$(call layout_stage,$*,flow/common/final.tcl,final)
 
 $(BUILD)/%/final.def: $(BUILD)/%/final.odb ;
+$(BUILD)/npe_top/detail_route.def: $(BUILD)/npe_top/detail_route.odb ;
+$(BUILD)/npe_top/detail_route.v: $(BUILD)/npe_top/detail_route.odb ;
 $(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
 
 # GDS: the final DEF with the cells' layouts, merged by KLayout
@@ -102,15 +104,15 @@ endef
 
 $(BUILD)/npe_top/trunk_trim.tcl: $(BUILD)/npe_top/place.odb flow/npe_top/cts.tcl flow/npe_top/cts_settings.tcl \
   flow/npe_top/global_route.tcl flow/npe_top/detail_route.tcl flow/npe_top/route_settings.tcl flow/npe_top/trunk_trim.tcl \
-  flow/npe_top/trial_extract.tcl \
+  flow/common/openroad_extract.tcl \
   $(TOP_STAGE_COMMON)
 	@rm -rf $(TOP_TRIAL); mkdir -p $(TOP_TRIAL); cp $< $(TOP_TRIAL)/place.odb
 	$(call trial_stage,flow/npe_top/cts.tcl,cts,TRIM_FILE=)
 	$(call trial_stage,flow/npe_top/global_route.tcl,global_route)
 	$(call trial_stage,flow/npe_top/detail_route.tcl,detail_route)
 	@echo "== npe_top trial extraction"
-	@DEF=$(TOP_TRIAL)/final.def SPEF=$(TOP_TRIAL)/final_SS.spef TILE_LEF=$(BUILD)/npe_tile/views/npe_tile.lef \
-	  $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/npe_top/trial_extract.tcl > $(TOP_TRIAL)/extract.log 2>&1 \
+	@DEF=$(TOP_TRIAL)/detail_route.def SPEF=$(TOP_TRIAL)/final_SS.spef TILE_LEF=$(BUILD)/npe_tile/views/npe_tile.lef \
+	  $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/common/openroad_extract.tcl > $(TOP_TRIAL)/extract.log 2>&1 \
 	  || (tail -20 $(TOP_TRIAL)/extract.log; exit 1)
 	$(call trial_stage,flow/npe_top/trunk_trim.tcl,trunk_trim,TRIM_FILE=$@.tmp TRIAL_SPEF=$(TOP_TRIAL)/final_SS.spef)
 	@mv $@.tmp $@
@@ -123,9 +125,41 @@ $(BUILD)/npe_top/global_route.odb: $(BUILD)/npe_top/cts.odb flow/npe_top/global_
   $(TOP_STAGE_COMMON)
 	$(call layout_stage,npe_top,flow/npe_top/global_route.tcl,global_route)
 
-$(BUILD)/npe_top/final.odb: $(BUILD)/npe_top/global_route.odb flow/npe_top/detail_route.tcl flow/npe_top/route_settings.tcl \
-  $(TOP_STAGE_COMMON)
+$(BUILD)/npe_top/detail_route.odb: $(BUILD)/npe_top/global_route.odb flow/npe_top/detail_route.tcl \
+  flow/npe_top/route_settings.tcl $(TOP_STAGE_COMMON)
 	$(call layout_stage,npe_top,flow/npe_top/detail_route.tcl,detail_route)
+
+# Clock balance of the routed top: OpenROAD's extraction of both levels, flat timing of each
+# corner in sta with what each threshold swap of a clock pad or register root cell would change,
+# the swaps that give the least skew, and the final database with them.
+$(BUILD)/npe_tile/openroad.spef: $(BUILD)/npe_tile/final.odb flow/common/openroad_extract.tcl
+	@echo "== npe_tile OpenROAD extraction"
+	@DEF=$(BUILD)/npe_tile/final.def SPEF=$@.tmp TILE_LEF=$(BUILD)/npe_tile/views/npe_tile.lef \
+	  $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/common/openroad_extract.tcl > $(BUILD)/npe_tile/openroad_extract.log 2>&1 \
+	  || (tail -20 $(BUILD)/npe_tile/openroad_extract.log; exit 1)
+	@mv $@.tmp $@
+
+CLOCK_BALANCE := $(BUILD)/npe_top/clock_balance
+$(BUILD)/npe_top/clock_swaps.tcl: $(BUILD)/npe_top/detail_route.odb $(BUILD)/npe_tile/openroad.spef \
+  flow/common/openroad_extract.tcl flow/npe_top/clock_balance.tcl flow/npe_top/clock_balance.py constraints/npe_top.func.sdc
+	@mkdir -p $(CLOCK_BALANCE)
+	@echo "== npe_top clock balance"
+	@DEF=$(BUILD)/npe_top/detail_route.def SPEF=$(CLOCK_BALANCE)/top.spef TILE_LEF=$(BUILD)/npe_tile/views/npe_tile.lef \
+	  $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/common/openroad_extract.tcl > $(CLOCK_BALANCE)/extract.log 2>&1 \
+	  || (tail -20 $(CLOCK_BALANCE)/extract.log; exit 1)
+	@for corner in SS FF; do \
+	  CORNER=$$corner TILE_NETLIST=$(BUILD)/npe_tile/final.v TOP_NETLIST=$(BUILD)/npe_top/detail_route.v \
+	  TILE_SPEF=$(BUILD)/npe_tile/openroad.spef TOP_SPEF=$(CLOCK_BALANCE)/top.spef OUT=$(CLOCK_BALANCE)/$$corner.txt \
+	  $(STA) -no_splash -threads 4 -exit flow/npe_top/clock_balance.tcl > $(CLOCK_BALANCE)/$$corner.log 2>&1 & \
+	done; wait
+	@for corner in SS FF; do grep -q "CLOCK BALANCE DONE $$corner" $(CLOCK_BALANCE)/$$corner.log \
+	  || { tail -20 $(CLOCK_BALANCE)/$$corner.log; exit 1; }; done
+	@python3 flow/npe_top/clock_balance.py $(CLOCK_BALANCE)/SS.txt $(CLOCK_BALANCE)/FF.txt --out $@.tmp
+	@mv $@.tmp $@
+
+$(BUILD)/npe_top/final.odb: $(BUILD)/npe_top/detail_route.odb $(BUILD)/npe_top/clock_swaps.tcl flow/npe_top/clock_eco.tcl \
+  flow/npe_top/route_settings.tcl $(TOP_STAGE_COMMON)
+	$(call layout_stage,npe_top,flow/npe_top/clock_eco.tcl,clock_eco,SWAP_FILE=$(BUILD)/npe_top/clock_swaps.tcl)
 
 # checks on a stage's database, one session for each mode
 $(BUILD)/%/checks.ok: $(BUILD)/%/global_place.odb flow/common/checks.tcl constraints/%.func.sdc constraints/%.shift.sdc
