@@ -27,6 +27,9 @@ foreach {name master} $clock_swaps {
   $inst setDoNotTouch $held
 }
 
+# Hold ends that the routed wires or the swaps broke are mended on the routed layout.
+repair_routed_hold $routed_hold_margin $asap7_dir/rcx_patterns.rules
+
 # timing on extracted wires
 extract_for_timing $asap7_dir/rcx_patterns.rules
 set dbu [$block getDbUnitsPerMicron]

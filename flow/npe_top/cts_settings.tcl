@@ -4,14 +4,16 @@ set signal_layers M2-M7
 set clock_layers M5-M7
 
 # tree
-# A skew limit of 35 ps spares the builder about 60 ps of padding, and the registers still
-# spread by under 20 ps. The tree's buffers are SLVT, as are the trunk and every clock gate
-# before the tree is built. The root buffer and the gates' copies
-# stay LVT: with them in SLVT the routed registers spread by 39 ps at SS, against 18 ps
-# (runs 11, 13 and 14; the cause was not found).
+# The tree's buffers are SLVT, as are the trunk and every clock gate before the tree is built.
+# The root buffer and the gates' copies stay LVT: with them in SLVT the routed registers spread
+# by 39 ps at SS, against 18 ps (runs 11, 13 and 14; the cause was not found). A skew limit of
+# 35 ps spared the builder about 60 ps of padding, but the routed registers then spread by up to
+# 36 ps and the clock balance could bring the flat skew no lower than 97.9 ps; with 20 ps they
+# spread by 9 ps, the registers no longer wait at the root for the tiles, and the balance reaches
+# 91.3 ps (run 18).
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set tree_max_skew 35
+set tree_max_skew 20
 # Longer reaches between tree buffers take about 30 ps off the insertion delay of the top's
 # sparse rows, at the same skew. Reaches of 80 um made the registers' tree 531 ps deep at SS,
 # against 364 ps with 120 um (run 13).

@@ -62,8 +62,17 @@ global_route -congestion_report_file $build_dir/congestion.rpt -verbose
 # repair
 global_route -start_incremental
 estimate_parasitics -global_routing
+# The scan enable is constant in functional mode, and the timer then leaves its nets out of
+# slew repair, but sign-off holds them to the slew limit all the same: rebuffered scan-enable
+# nets read up to 0.343 ns at SS there (run 17). Repair sees them switching, once before and
+# once after setup repair, which rebuffers.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design_all_nets -slew_margin $slew_margin -cap_margin $slew_margin
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $setup_margin
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design_all_nets -slew_margin $slew_margin -cap_margin $slew_margin
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_missed_hold 0 $hold_buffer_percent
 
 # narrow hold

@@ -20,6 +20,9 @@ set hold_buffer_percent 2
 set hold_margin 3
 set sram_hold_margin 20
 set hold_buffer BUFx2_ASAP7_75t_R
+# hold on the routed layout, after the clock balance: one scan hop read -0.1 ps at FF in
+# sign-off (run 18)
+set routed_hold_margin 5
 
 # fill
 set fill_cells {}
