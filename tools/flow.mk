@@ -63,7 +63,8 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/place.odb flow/common/cts.tcl flow/%/cts_settings
 $(BUILD)/%/global_route.odb: $(BUILD)/%/cts.odb flow/common/global_route.tcl flow/%/route_settings.tcl $(LATE_STAGE_COMMON)
 	$(call layout_stage,$*,flow/common/global_route.tcl,global_route)
 
-$(BUILD)/%/detail_route.odb: $(BUILD)/%/global_route.odb flow/common/detail_route.tcl
+$(BUILD)/%/detail_route.odb: $(BUILD)/%/global_route.odb flow/common/detail_route.tcl flow/%/route_settings.tcl \
+  $(LAYOUT_HOOKS)
 	$(call layout_stage,$*,flow/common/detail_route.tcl,detail_route)
 
 $(BUILD)/%/final.odb: $(BUILD)/%/detail_route.odb flow/common/final.tcl flow/%/route_settings.tcl $(LATE_STAGE_COMMON)

@@ -52,3 +52,8 @@ proc repair_missed_hold {margin buffer_percent} {
 proc extract_for_timing {rules} {
   extract_parasitics -for_timing -ext_model_file $rules
 }
+
+# hold repair on the routed layout: extraction, repair, new routes and extraction again
+proc repair_routed_hold {margin rules} {
+  repair_routed_timing -hold_margin $margin -extract_args [list -ext_model_file $rules] -skip_design -rounds 2
+}
