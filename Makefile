@@ -271,6 +271,8 @@ project-checks:
 # function checks of the sign-off command, each level in its own folder
 SIGNOFF ?= signoff
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+# Extra options of the whole sign-off runs, such as --record, which renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
 
 signoff-ci-tile:
 	$(SIGNOFF) run signoff/npe_tile.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci-npe_tile
@@ -315,8 +317,8 @@ pictures: doc/images/npe_top_placed.png doc/images/npe_tile_placed.png doc/image
 # checks; every step runs, and the target fails if any of them failed.
 signoff: route-tile views-tile route-top
 	@status=0; \
-	$(SIGNOFF) run signoff/npe_tile.toml -j $(THREADS) --out $(BUILD)/signoff/npe_tile || status=1; \
-	$(SIGNOFF) run signoff/npe_top.toml -j $(THREADS) --out $(BUILD)/signoff/npe_top || status=1; \
+	$(SIGNOFF) run signoff/npe_tile.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/npe_tile || status=1; \
+	$(SIGNOFF) run signoff/npe_top.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/npe_top || status=1; \
 	$(MAKE) -k project-checks || status=1; \
 	exit $$status
 
