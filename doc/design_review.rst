@@ -5,7 +5,8 @@ Wroxham-NPE design review
 The architecture plan was reviewed against the requirements before any design
 work, by working concrete cases through it and recomputing its budgets. Findings
 R1 to R7 concern limits, errors and mode changes, B1 to B3 the budgets, and O1
-to O3 ordinary operation. Cases C1 to C6 come from a second review of the plan.
+to O3 ordinary operation. Cases C1 to C6 come from a second review of the plan,
+and D1 and D2 are the classes of violation that the first full pass left.
 Every fix below is part of the *Wroxham-NPE specification* and the
 *Wroxham-NPE interface specification*.
 
@@ -117,6 +118,16 @@ RTL, the four-buffer trunk), whose record gives the report lines.
      - Serious
      - 25 ps top, 20 ps tile, 45 ps derate and 10 ps drift. Insertion comes down if more margin is needed.
      - Flat-timing skew script on runs 09 and 10: skew 115.2 ps at SS and 104.2 ps at FF against 100 ps, a miss listed in ``signoff/pending``; at SS 77 ps of it is the derate on about 543 ps of latency, more than the 45 ps of the split
+   * - D1
+     - Flat clock skew of 115.2 ps at SS and 104.2 ps at FF against 100 ps (runs 09 and 10). About 0.145 of the late latency is lost to the derate, the tile's own tree spreads by about 19 ps, the near tiles' pads shrink more from SS to FF than the far tiles' wire, and pads placed on estimates miss their targets by up to 25 ps from run to run.
+     - Serious
+     - SLVT clock buffers and gates at both levels and shallower tile leaves; a 20 ps skew limit on the top's register tree; after routing, a clock balance that swaps the threshold flavour of tile pads and register root cells on flat timing of both levels at SS and FF
+     - Runs 11 to 19 and their record, "Closure: flat clock skew, then sign-off again": flat skew 91.7 ps at SS and 88.6 ps at FF (``make flat-timing`` on sign-off's parasitics), insertion 498.2 and 351.4 ps; hold +13.8 ps in the tile and +11.6 ps at the top at FF; hold buffers 4.84% and 4.66% of cell area; SLVT 1.34% and 1.63% of cells
+   * - D2
+     - 13 of 20 control mutants caught in the tile against a bar of 14 (run 09). The survivors change only loads of data registers that are read in the cycle after their valid load, and the residual diagonal of pattern 2's last row.
+     - Minor
+     - The bench reads every register's reset value over the ring after the start resets (also from a random start), checks STATUS after each ``rst_n``, and switches to a head before it is saved and after a reset that cut a save. The design is not changed.
+     - Run 19: 13 of 20 control mutants caught (bar 14) and 27 of 30 over all modules in the tile; 16 of 20 and 26 of 30 at the top. The seven survivors stay listed in ``signoff/pending`` with the reason that no test at the top's ports can see them
 
 The review also worked the following through and found them sound: the row
 schedule with at most one read, one write-back and one boundary start per

@@ -6,7 +6,7 @@ One row for each run that decided something. Timing is setup at SS (0.63 V,
 100 C) with 5% OCV, 30 ps uncertainty, ideal clocks, scan flops and clock gates
 in, as the placement step reports it. Runs 01 to 05 stop at placement, so
 hold, overflow and DRC say "not run" there; runs 06 and 07 are whole sign-off
-runs of the routed levels (so are 09 and 10), whose figures are the sign-off command's. Commits are those of the RTL and flow that each run used.
+runs of the routed levels (so are 09, 10, 17 and 19), whose figures are the sign-off command's. Runs 11 to 16 and 18 are judged on flat timing of both routed levels with OpenROAD's extraction, the measure that the top's clock balance uses. Commits are those of the RTL and flow that each run used. ``runs/signoff.csv`` holds the main figures of run 19 as the sign-off command wrote them (``make signoff SIGNOFF_ARGS=--record``); its ``record`` check compares later runs with them.
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +122,106 @@ runs of the routed levels (so are 09 and 10), whose figures are the sign-off com
      - global-route overflow of 1 track on 1 gcell edge, then 0 router and 0 DRC violations
      - 15,637 own
      - 1,885 (cells), die 540.0 x 337.5 um, IR drop 1.34%
+   * - 11
+     - both
+     - f9c17bd, f7cd1cc (flow)
+     - routed, flat timing (SLVT clock cells, tile leaves at 40 ps)
+     - 
+     - 
+     - not judged
+     - not judged
+     - 
+     - flat skew 101.5 ps at SS, 90.2 at FF
+   * - 12
+     - npe_top
+     - f9c17bd, f7cd1cc with the change, not committed
+     - routed, flat timing (four buffers to every tile column)
+     - 
+     - 
+     - not judged
+     - not judged
+     - 
+     - flat skew 109.1 ps at SS, 77.9 at FF (dropped)
+   * - 13
+     - npe_top
+     - f9c17bd, f7cd1cc with the change, not committed
+     - routed, flat timing (SLVT register root and gate copies)
+     - 
+     - 
+     - not judged
+     - not judged
+     - 
+     - flat skew 108.7 ps at SS, 89.3 at FF (dropped)
+   * - 14
+     - npe_top
+     - f9c17bd, f7cd1cc with the change, not committed
+     - routed, flat timing (run 11's taps, run 13's register tree)
+     - 
+     - 
+     - not judged
+     - not judged
+     - 
+     - flat skew 110.6 ps at SS, 102.7 at FF (dropped)
+   * - 15
+     - npe_top
+     - f9c17bd, f7cd1cc with the change, not committed
+     - routed, flat timing (twice-width trunk rule)
+     - 
+     - 
+     - not judged
+     - not judged
+     - 
+     - flat skew 100.1 ps at SS, 85.2 at FF; the rule did not reach the layout (dropped)
+   * - 16
+     - npe_top
+     - f9c17bd, 099689c (flow)
+     - routed, flat timing (clock balance after routing)
+     - 
+     - 
+     - not judged
+     - not judged
+     - 
+     - flat skew 89.0 ps at SS, 84.8 at FF
+   * - 17
+     - both
+     - f9c17bd, f7cd1cc (flow)
+     - routed, whole sign-off from a clean checkout (FAIL: tile record; top slack, electrical, record)
+     - tile +40.5, top not given
+     - 0
+     - tile +1.3 ps, top -0.2 ps at FF
+     - 0 DRC violations
+     - 
+     - flat skew 111.5 ps at SS
+   * - 18
+     - both
+     - f9c17bd, 9cc71fd (flow)
+     - routed, sign-off slack and electrical checks, flat timing
+     - tile +40.5, top +83.9
+     - 0
+     - tile +13.8 ps, top +11.6 ps at FF
+     - not judged
+     - 
+     - flat skew 91.7 ps at SS, 88.6 at FF
+   * - 19
+     - npe_tile
+     - f9c17bd (RTL), ffb01a9 (flow 9cc71fd)
+     - routed, whole sign-off from a clean checkout (OPEN: control mutants)
+     - +40.5
+     - 0
+     - +13.8 ps at FF
+     - routing and DRC checks pass
+     - 41,324
+     - 6,460 (cells), die 107.6 x 107.7 um
+   * - 19
+     - npe_top
+     - f9c17bd (RTL), ffb01a9 (flow 9cc71fd)
+     - routed, whole sign-off from a clean checkout (OPEN: levels); flat skew 91.7 ps at SS, 88.6 at FF
+     - +83.9
+     - 0
+     - +11.6 ps at FF
+     - routing and DRC checks pass
+     - 15,131 own
+     - 1,898 (cells), die 540.0 x 337.5 um, IR drop 1.31%
 
 Records
 =======
@@ -132,6 +232,7 @@ Records
 * ``04_tile_routed_signoff.rst``: the tile's clock tree, routing and whole sign-off run (run 06).
 * ``05_top_routed_signoff.rst``: the top's clock trunk, SRAM taps, routing and whole sign-off run (run 07).
 * ``06_reset_register_trunk_freeze.rst``: the tile's reset register, the rebuilt trunk, both levels' whole sign-off runs on the frozen RTL and the flat timing (runs 09 and 10).
+* ``07_clock_closure.rst``: the attempts on flat clock skew, the clock balance after routing, and the whole sign-off from a clean checkout (runs 11 to 19).
 
 Flat timing of both levels
 ==========================

@@ -2,35 +2,35 @@ name,figure,value
 npe_tile,bench_cycles,2600
 npe_tile,bench_dropped_vectors,0
 npe_tile,bench_updates_per_cycle,2
-npe_tile,bench_window_end_ns,3536.5
-npe_tile,bench_window_start_ns,1488.5
-npe_tile,cell_area_um2,6457.06
+npe_tile,bench_window_end_ns,4840.5
+npe_tile,bench_window_start_ns,2792.5
+npe_tile,cell_area_um2,6460.35
 npe_tile,core_area_um2,11133.6
 npe_tile,die_area_um2,11594.1
 npe_tile,excepted_endpoints,0
 npe_tile,exceptions,2
-npe_tile,hold_slack_ns,0.012038
+npe_tile,hold_slack_ns,0.01376
 npe_tile,period_ns,1
-npe_tile,power_mw,9.52643
-npe_tile,setup_slack_ns,0.036882
+npe_tile,power_mw,8.01421
+npe_tile,setup_slack_ns,0.040533
 npe_tile,synth_cells,34885
 npe_tile,timed_endpoints,28200
-npe_tile,wire_length_um,164233
+npe_tile,wire_length_um,163763
 npe_top,bench_cycles,2600
 npe_top,bench_dropped_vectors,0
 npe_top,bench_updates_per_cycle,2
-npe_top,bench_window_end_ns,3536.5
-npe_top,bench_window_start_ns,1488.5
-npe_top,cell_area_um2,1885.34
+npe_top,bench_window_end_ns,4840.5
+npe_top,bench_window_start_ns,2792.5
+npe_top,cell_area_um2,1897.86
 npe_top,core_area_um2,178478
 npe_top,die_area_um2,182250
 npe_top,excepted_endpoints,692
 npe_top,exceptions,18
-npe_top,hold_slack_ns,0.006834
+npe_top,hold_slack_ns,0.011608
 npe_top,max_delays_ns,11
 npe_top,period_ns,1
-npe_top,power_mw,146.902
-npe_top,setup_slack_ns,0.085024
+npe_top,power_mw,134.029
+npe_top,setup_slack_ns,0.08387
 npe_top,synth_cells,7027
-npe_top,timed_endpoints,16398
-npe_top,wire_length_um,353020
+npe_top,timed_endpoints,16142
+npe_top,wire_length_um,350906
