@@ -12,11 +12,13 @@ power the two instances. The ports and registers are specified in the
 specification*.
 
 The block is not signed off yet, and every figure below names the run that
-gave it. Runs 09 (tile) and 10 (top) are the whole sign-off runs of the frozen
-RTL with the flow of commit 2ba621e. Figures marked "the layouts of runs 09
-and 10" were measured on the hand-off views of those same layouts with the
-scripts named beside them. Figures that rest on the SRAM models, which have a
-typical view only, are estimates.
+gave it. Run 19 is the whole sign-off of both levels, tile and top, from a
+clean checkout of commit ffb01a9 with the frozen RTL. Figures marked "the
+layouts of run 19" were measured on the hand-off views of those same layouts
+with the scripts named beside them. Runs 09 and 10 are the earlier whole
+sign-off runs of the tile and the top, with the flow of commit 2ba621e and its
+older clock trees. Figures that rest on the SRAM models, which have a typical
+view only, are estimates.
 
 Hand-off views
 ==============
@@ -73,7 +75,7 @@ registers, not from the clock pin. The mean is taken over the rising-edge
 registers of the top level on that clock, each midway between its early and
 late arrival with the 5% derate, on the built tree. The tiles, the SRAMs and
 the clock gates are left out. The figures below are the sign-off command's, on
-its own extraction of the routed top (run 10, commit 2ba621e).
+its own extraction of the routed top (run 19, commit ffb01a9).
 
 .. list-table:: Mean clock arrival at the registers (ps)
    :header-rows: 1
@@ -84,13 +86,13 @@ its own extraction of the routed top (run 10, commit 2ba621e).
      - TT
      - FF
    * - ``clk``
-     - 518.2
-     - 386.7
-     - 313.5
+     - 456.9
+     - 351.6
+     - 295.5
    * - ``ring_clk``
-     - 173.4
-     - 126.7
-     - 101.1
+     - 193.3
+     - 150.4
+     - 127.1
 
 The detector must be clocked so that its own registers see ``clk`` at that
 same mean arrival, at every corner. In other words, the SoC's tree balances
@@ -98,13 +100,12 @@ the ``clk`` pin of each instance as a sink whose insertion delay is the
 figure above, against the detector's registers. The ``det_`` budgets assume no
 offset between the two. An offset of ``d`` either way takes ``d`` from the
 setup margin of one direction and from the hold margin of the other. The
-registers on the ``det_`` paths lie within 17.1 ps of the mean at SS (run 10),
+registers on the ``det_`` paths lie within 4.3 ps of the mean at SS (run 19),
 so the mean is a fair stand-in for each of them.
 
-Across both levels every flop sees at most 581.1 ps of insertion delay at SS
-and 386.9 ps at FF, and the skew over all flops is 115.2 ps at SS and 104.2 ps
-at FF against the 100 ps target (flat timing of runs 09 and 10). The skew miss
-is open. It lies inside the block and does not change the port budgets.
+Across both levels every flop sees at most 498.2 ps of insertion delay at SS
+and 351.4 ps at FF, and the skew over all flops is 91.7 ps at SS and 88.6 ps at
+FF (flat timing of run 19). Both meet the limits of 600 ps and 100 ps.
 
 Detector interface timing
 =========================
@@ -116,7 +117,7 @@ input and 5 fF on each output, with 30 ps of setup and 10 ps of hold
 uncertainty and 5% derate early and late.
 
 For example, at SS a detector register launches a sample at its own clock
-edge, 518.2 ps after the edge at the ``clk`` pin, and the sample may reach the
+edge, 456.9 ps after the edge at the ``clk`` pin, and the sample may reach the
 ``det_smp_data`` pins up to 400 ps after that. In the other direction a tap
 leaves a block register at about the same arrival and reaches the ``det_tap``
 pins within 1000 - 450 - 30 = 520 ps, which leaves 450 ps for the SoC's wiring
@@ -145,11 +146,10 @@ arrivals. The files contain no ``source`` and read in a plain OpenSTA session.
 the sign-off SDC within 1 ps on the same netlist and parasitics
 (``flow/check_handoff_sdc.py``). The sign-off SDC is read in OpenROAD with the
 abstracts of the tiles and SRAMs, as sign-off reads it, and the hand-off SDC in
-a plain OpenSTA session. On the layouts of runs
-09 and 10 all six files matched to within 0.01 ps at every port, and the
-comparison was seen to fail on a copy with one ``det_`` input 2 ps late
-(``make handoff-sdc-bad``). The functional files take these reference
-registers:
+a plain OpenSTA session. On the layouts of run 19 all six files matched to
+within 0.01 ps at every port, and the comparison was seen to fail on a copy
+with one ``det_`` input 2 ps late (``make handoff-sdc-bad``). The functional
+files take these reference registers:
 
 .. list-table:: Reference registers of the functional hand-off SDCs (ps)
    :header-rows: 1
@@ -162,41 +162,41 @@ registers:
      - Late arrival
    * - SS
      - ``clk``
-     - ``u_feeder.access_bits[1]$_DFF_P_``
-     - 470.29
-     - 542.28
+     - ``u_tapbus.g_hold[3].u_hold_reg.q[24]$_DFF_P_``
+     - 417.30
+     - 484.18
    * - SS
      - ``ring_clk``
-     - ``u_ring.u_status_receiver.data_out[11]$_DFF_P_``
-     - 154.25
-     - 181.06
+     - ``u_ring.u_regs.forget_k[2]$_DFF_P_``
+     - 175.05
+     - 204.48
    * - TT
      - ``clk``
-     - ``u_dispatch.g_station[2].g_onward.u_data_reg.q[23]$_DFF_P_``
-     - 349.33
-     - 402.30
+     - ``u_feeder.g_table[2].u_entry_reg.q[27]$_DFF_P_``
+     - 320.15
+     - 370.43
    * - TT
      - ``ring_clk``
-     - ``u_ring.u_regs.held_byte[3]$_DFFE_PP_``
-     - 113.38
-     - 130.75
+     - ``u_ring.u_regs.target1[0]$_DFF_P_``
+     - 136.12
+     - 157.89
    * - FF
      - ``clk``
-     - ``u_feeder.pending_valid$_DFFE_PP_``
-     - 282.74
-     - 323.94
+     - ``u_feeder.ram_addr[3]$_DFF_P_``
+     - 268.76
+     - 309.21
    * - FF
      - ``ring_clk``
-     - ``u_ring.u_status_receiver.data_out[40]$_DFF_P_``
-     - 89.93
-     - 104.44
+     - ``u_ring.u_regs.init_diag[11]$_DFF_P_``
+     - 114.89
+     - 132.78
 
-The shift-mode files name their own registers, within 4.5 ps of these.
+The shift-mode files name their own registers, within 3.7 ps of these.
 
 These arrivals come from the layout tool's extraction, which the hand-off
 parasitics and Liberty views share. The sign-off command's extraction reads the
-clock tree of the same layout about 12 ps later at SS (a mean of 518.2 ps, where
-the reference register above sits at 506.3 ps midway between early and late),
+clock tree of the same layout about 6 ps later at SS (a mean of 456.9 ps, where
+the reference register above sits at 450.7 ps midway between early and late),
 so a hand-off SDC and the sign-off SDC differ by that much in their numbers,
 while each matches the parasitics that it was read with.
 
@@ -209,9 +209,9 @@ and hold arcs at the inputs already carry the block's 5% derate. Its
 clock-to-output arcs are nominal, with the early value in the arc marked by
 ``sdf_cond``, and take the SoC's own cell derate like those of any cell. The
 clock pins also have ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
-(335.9 and 485.1 ps for a rising ``clk`` at SS with no input transition). These
+(269.5 and 411.7 ps for a rising ``clk`` at SS with no input transition). These
 are not the mean arrival at the registers, and a SoC tree that balanced on them
-would clock the detector 20 to 33 ps early against the ``det_`` reference,
+would clock the detector 39 to 45 ps early against the ``det_`` reference,
 so it must balance on the mean arrival instead.
 
 ``make liberty-check`` compares the SS and FF views with flat timing of the
@@ -219,7 +219,7 @@ routed netlists and parasitics that they were written from, at every ``det_``
 and ring port: setup and hold at the inputs, the late and early clock to output
 at the outputs. Both sessions use ideal input transitions, 5 fF of load and the
 5% derate, and no uncertainty. A view passes where every figure lies within
-10 ps of flat timing. On the layouts of runs 09 and 10:
+10 ps of flat timing. On the layouts of run 19:
 
 .. list-table:: Liberty views less flat timing, largest difference (ps)
    :header-rows: 1
@@ -231,26 +231,28 @@ at the outputs. Both sessions use ideal input transitions, 5 fF of load and the
      - Late clock to output
      - Early clock to output
    * - SS
-     - +8.4 (``ring_in_data[5]``)
+     - +8.3 (``ring_in_data[5]``)
      - +5.9 (``ring_in_frame``)
-     - +1.3 (``det_tap_valid[1]``)
-     - +0.3 (``det_tap_coef[10]``)
+     - -3.0 (``det_head_busy``)
+     - -0.7 (``det_head_busy``)
    * - FF
-     - +4.3 (``ring_in_data[5]``)
+     - +4.2 (``ring_in_data[5]``)
      - +2.6 (``ring_in_frame``)
-     - +0.6 (``det_tap_coef[6]``)
-     - -0.4 (``det_head_busy``)
+     - -1.4 (``det_head_busy``)
+     - -0.5 (``det_head_busy``)
 
-A positive difference in setup or hold is a pessimistic view. The check was
-seen to fail on a copy of the SS view whose setup at ``det_smp_valid`` was
-20 ps shorter (``make liberty-check-bad``).
+A positive difference in setup, hold or late clock to output is a pessimistic
+view, and so is a negative one in early clock to output. The check was seen to
+fail on a copy of the SS view whose setup at ``det_smp_valid`` was 20 ps
+shorter (``make liberty-check-bad``).
 
-The same check on the sign-off run's own netlists and parasitics fails at 128
-port figures. There the SS view is up to 22.6 ps more pessimistic in setup, and
-up to 15.9 ps short in hold and 17.1 ps short in late clock to output (11.8,
-11.6 and 14.8 ps at FF). Flat timing on the two extractions differs by nearly
-as much, so the views follow the layout tool's extraction rather than
-sign-off's. Until they are written from the same extraction as sign-off, the
+On the layouts of runs 09 and 10, the same check on the sign-off runs' own
+netlists and parasitics failed at 128 port figures, and it has not been run
+again on those of run 19. There the SS view was up to 22.6 ps more pessimistic
+in setup, and up to 15.9 ps short in hold and 17.1 ps short in late clock to
+output (11.8, 11.6 and 14.8 ps at FF). Flat timing on the two extractions
+differed by nearly as much, so the views follow the layout tool's extraction
+rather than sign-off's. Until they are written from the same extraction as sign-off, the
 SoC should keep 20 ps of margin at these ports.
 
 Resets
@@ -348,7 +350,7 @@ shift, at up to 100 MHz on both clocks, and every scan port has half the shift
 period (5 ns) of input and output delay. The chains of the tiles and of the top
 run straight between top ports, and no chain mixes the two clocks.
 
-.. list-table:: Scan chains (the layouts of runs 09 and 10)
+.. list-table:: Scan chains (the layouts of run 19)
    :header-rows: 1
    :widths: 30 30 15 25
 
@@ -380,7 +382,7 @@ The block has one supply, VDD, and its ground VSS, both on M9 straps that run
 north to south over the whole die. The figures below come from the sustained
 workload of the testbench, two updates per cycle, at TT (0.7 V).
 
-.. list-table:: Workload power at TT (run 10, the tiles from run 09)
+.. list-table:: Workload power at TT (run 19)
    :header-rows: 1
    :widths: 45 20 35
 
@@ -388,23 +390,23 @@ workload of the testbench, two updates per cycle, at TT (0.7 V).
      - Power (mW)
      - Note
    * - Whole instance, on VDD and back on VSS
-     - 146.9
-     - About 210 mA on each rail
+     - 134.0
+     - About 190 mA on each rail
    * - Eight tiles
-     - 76.2
-     - 9.53 mW each, from the tile's own run
+     - 64.1
+     - 8.01 mW each, from the tile's own run
    * - The top's own cells
-     - 4.5
+     - 3.7
      -
    * - Ten SRAMs
      - 66.2
      - Estimate: the sign-off command counts 28.2 mW from their views and the 38.0 mW of the figures below
 
 The static IR drop inside the block is held to 2.0% at the top and 1.0% in the
-tiles, 3% per rail from the block's supply pins. Runs 09 and 10 gave 0.34% (VDD)
-and 0.29% (VSS) in the tile and 1.34% and 1.27% at the top. The top's
-analysis counts each 64x256 SRAM at 4 mW and each 256x64 SRAM at 3 mW, 38 mW in
-all, and these figures are estimates.
+tiles, 3% per rail from the block's supply pins. Run 19 gave 0.46% (VDD) and
+0.38% (VSS) in the tile and 1.31% and 1.25% at the top. The top's analysis
+counts each 64x256 SRAM at 4 mW and each 256x64 SRAM at 3 mW, 38 mW in all, and
+these figures are estimates.
 
 That analysis feeds each rail at fixed points on its M9 straps, standing in for
 the SoC's bumps over the block, and the SoC's supply must reach the block at
@@ -431,7 +433,8 @@ block's 3%.
 Layout
 ======
 
-The top is 540.000 x 337.500 um. All signal pins are on its edges:
+The top is 540.000 x 337.500 um. All signal pins are on its edges, and the
+positions below are their centers in the abstract of run 19:
 
 .. list-table::
    :header-rows: 1
@@ -444,7 +447,7 @@ The top is 540.000 x 337.500 um. All signal pins are on its edges:
    * - ``det_*`` (98 pins)
      - West
      - M4
-     - y from 163.4 to 179.1
+     - y from 163.4 to 179.9
    * - ``clk``
      - South
      - M5
@@ -452,11 +455,11 @@ The top is 540.000 x 337.500 um. All signal pins are on its edges:
    * - ``ring_clk``, ``ring_in_*``, ``ring_out_*``, ``rst_n``, ``ring_rst_n``, ``scan_mode``
      - South
      - M5
-     - x from 185.8 to 190.5
+     - x from 186.3 to 190.6
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - South
      - M5
-     - x from 83.5 to 530.9
+     - x from 83.5 to 531.7
    * - VDD, VSS
      - Over the die
      - M9
