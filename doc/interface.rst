@@ -144,12 +144,12 @@ Top ports
      - 1 selects scan shift
    * - ``scan_in``
      - in
-     - 44
+     - 52
      - south
      - Chain inputs, ``SCAN_CHAINS`` bits
    * - ``scan_out``
      - out
-     - 44
+     - 52
      - south
      - Chain outputs, ``SCAN_CHAINS`` bits
 
@@ -569,11 +569,11 @@ Every tile port is registered inside the tile.
      - Scan shift
    * - ``scan_in``
      - in
-     - 5
+     - 6
      - Chain inputs, ``TILE_CHAINS`` bits
    * - ``scan_out``
      - out
-     - 5
+     - 6
      - Chain outputs, ``TILE_CHAINS`` bits
 
 Vectors and taps
@@ -593,7 +593,9 @@ An issued vector takes ``k`` from ``cfg_forget_k`` as registered in its issue
 cycle. Its update reads row 0 in the issue cycle and writes row 2 back 50
 cycles later. Its taps leave on ``tap_*`` at a fixed latency from the issue
 cycle: 43 cycles, so ``tap_valid`` rises in cycle ``t + 43`` for a vector issued
-in cycle ``t``.
+in cycle ``t``. ``tap_pattern`` and ``tap_coef`` carry an update only in a
+cycle with ``tap_valid``; in other cycles they hold what the pipeline last
+loaded, which after a reset is not specified, and the top does not forward them.
 
 Context port
 ------------
