@@ -11,20 +11,12 @@ source flow/common/platform.tcl
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach lef $sram_lefs { read_lef $lef }
-read_lef $::env(TILE_LEF)
+# the tile's abstract, for the top; the tile's own extraction names none
+if {$::env(TILE_LEF) ne ""} { read_lef $::env(TILE_LEF) }
 read_def $::env(DEF)
 
-# The technology LEF gives the cuts no resistance; the platform's wire values do (kilo-ohms).
-set in [open $asap7_dir/setRC.tcl]
-set found 0
-foreach line [split [read $in] "\n"] {
-  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kohms]} {
-    [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kohms * 1000.0}]
-    incr found
-  }
-}
-close $in
-if {$found == 0} { error "no via resistance in the platform's wire values" }
+source flow/common/cut_resistance.tcl
+set_cut_resistance $asap7_dir
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules

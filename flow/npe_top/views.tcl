@@ -32,10 +32,14 @@ foreach line [split $text "\n"] {
 close $out
 
 # The port budgets and the model's clock latency follow the built tree, on extracted wires.
+# The wires are OpenROAD's extraction of the routed layout with the cuts' resistance
+# (flow/common/openroad_extract.tcl), the same as the sign-off command's. The layout tool's own
+# extraction writes the same parasitics whether the cuts have resistance or not, and the top's
+# views written from it read its ports up to 22 ps apart from flat timing on sign-off's
+# parasitics (the Liberty check of the integration notes).
+# The view's parasitics file is a copy of that extraction.
 set ::clock_tree_built 1
-source $asap7_dir/setRC.tcl
-extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
-write_spef $build_dir/$view_name.spef
+file copy -force $::env(SPEF) $build_dir/$view_name.spef
 read_spef $build_dir/$view_name.spef
 read_sdc $view_sdc
 
