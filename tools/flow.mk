@@ -133,11 +133,22 @@ $(BUILD)/npe_top/detail_route.odb: $(BUILD)/npe_top/global_route.odb flow/npe_to
 # Clock balance of the routed top: OpenROAD's extraction of both levels, flat timing of each
 # corner in sta with what each threshold swap of a clock pad or register root cell would change,
 # the swaps that give the least skew, and the final database with them.
-$(BUILD)/npe_tile/openroad.spef: $(BUILD)/npe_tile/final.odb flow/common/openroad_extract.tcl
+$(BUILD)/npe_tile/openroad.spef: $(BUILD)/npe_tile/final.odb flow/common/openroad_extract.tcl flow/common/cut_resistance.tcl
 	@echo "== npe_tile OpenROAD extraction"
-	@DEF=$(BUILD)/npe_tile/final.def SPEF=$@.tmp TILE_LEF=$(BUILD)/npe_tile/views/npe_tile.lef \
+	@DEF=$(BUILD)/npe_tile/final.def SPEF=$@.tmp TILE_LEF= \
 	  $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/common/openroad_extract.tcl > $(BUILD)/npe_tile/openroad_extract.log 2>&1 \
 	  || (tail -20 $(BUILD)/npe_tile/openroad_extract.log; exit 1)
+	@mv $@.tmp $@
+
+# OpenROAD's extraction of the final top, for its views and hand-off parasitics
+# laypnr's extract_parasitics writes the same parasitics whether the cuts have resistance or
+# not, so the views read OpenROAD's, which equal the sign-off command's.
+$(BUILD)/npe_top/openroad.spef: $(BUILD)/npe_top/final.odb $(BUILD)/npe_tile/views/npe_tile.lef \
+  flow/common/openroad_extract.tcl flow/common/cut_resistance.tcl
+	@echo "== npe_top OpenROAD extraction"
+	@DEF=$(BUILD)/npe_top/final.def SPEF=$@.tmp TILE_LEF=$(BUILD)/npe_tile/views/npe_tile.lef \
+	  $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/common/openroad_extract.tcl > $(BUILD)/npe_top/openroad_extract.log 2>&1 \
+	  || (tail -20 $(BUILD)/npe_top/openroad_extract.log; exit 1)
 	@mv $@.tmp $@
 
 CLOCK_BALANCE := $(BUILD)/npe_top/clock_balance
@@ -168,20 +179,21 @@ $(BUILD)/%/checks.ok: $(BUILD)/%/global_place.odb flow/common/checks.tcl constra
 	$(call layout_stage,$*,flow/common/checks.tcl,checks_shift,MODE=shift STAGE=global_place)
 	@touch $@
 
-# tile abstract and timing views, one session for each corner
-$(BUILD)/npe_tile/views/npe_tile.lef: $(BUILD)/npe_tile/final.odb flow/npe_tile/views.tcl constraints/npe_tile.func.sdc
+# tile abstract and timing views, one session for each corner, on OpenROAD's extraction
+$(BUILD)/npe_tile/views/npe_tile.lef: $(BUILD)/npe_tile/final.odb $(BUILD)/npe_tile/openroad.spef flow/npe_tile/views.tcl \
+  constraints/npe_tile.func.sdc
 	@mkdir -p $(@D)
-	$(call layout_stage,npe_tile,flow/npe_tile/views.tcl,views_SS,CORNER=SS)
-	$(call layout_stage,npe_tile,flow/npe_tile/views.tcl,views_TT,CORNER=TT)
-	$(call layout_stage,npe_tile,flow/npe_tile/views.tcl,views_FF,CORNER=FF)
+	$(call layout_stage,npe_tile,flow/npe_tile/views.tcl,views_SS,CORNER=SS SPEF=$(BUILD)/npe_tile/openroad.spef)
+	$(call layout_stage,npe_tile,flow/npe_tile/views.tcl,views_TT,CORNER=TT SPEF=$(BUILD)/npe_tile/openroad.spef)
+	$(call layout_stage,npe_tile,flow/npe_tile/views.tcl,views_FF,CORNER=FF SPEF=$(BUILD)/npe_tile/openroad.spef)
 
-# top abstract, timing views and parasitics, one session for each corner
-$(BUILD)/npe_top/views/npe_top.lef: $(BUILD)/npe_top/final.odb flow/npe_top/views.tcl constraints/npe_top.func.sdc \
-  $(FLOW_COMMON)
+# top abstract, timing views and parasitics, one session for each corner, on OpenROAD's extraction
+$(BUILD)/npe_top/views/npe_top.lef: $(BUILD)/npe_top/final.odb $(BUILD)/npe_top/openroad.spef flow/npe_top/views.tcl \
+  constraints/npe_top.func.sdc $(FLOW_COMMON)
 	@mkdir -p $(@D)
-	$(call layout_stage,npe_top,flow/npe_top/views.tcl,views_SS,CORNER=SS)
-	$(call layout_stage,npe_top,flow/npe_top/views.tcl,views_TT,CORNER=TT)
-	$(call layout_stage,npe_top,flow/npe_top/views.tcl,views_FF,CORNER=FF)
+	$(call layout_stage,npe_top,flow/npe_top/views.tcl,views_SS,CORNER=SS SPEF=$(BUILD)/npe_top/openroad.spef)
+	$(call layout_stage,npe_top,flow/npe_top/views.tcl,views_TT,CORNER=TT SPEF=$(BUILD)/npe_top/openroad.spef)
+	$(call layout_stage,npe_top,flow/npe_top/views.tcl,views_FF,CORNER=FF SPEF=$(BUILD)/npe_top/openroad.spef)
 
 # hand-off SDC of one corner and mode, from an OpenROAD session on the routed top with its
 # extracted parasitics and the tile views of that corner
