@@ -21,16 +21,16 @@ npe_top,bench_dropped_vectors,0
 npe_top,bench_updates_per_cycle,2
 npe_top,bench_window_end_ns,4840.5
 npe_top,bench_window_start_ns,2792.5
-npe_top,cell_area_um2,1897.86
+npe_top,cell_area_um2,1855.12
 npe_top,core_area_um2,178478
 npe_top,die_area_um2,182250
 npe_top,excepted_endpoints,692
 npe_top,exceptions,18
-npe_top,hold_slack_ns,0.011608
+npe_top,hold_slack_ns,0.003305
 npe_top,max_delays_ns,11
 npe_top,period_ns,1
-npe_top,power_mw,134.029
-npe_top,setup_slack_ns,0.08387
+npe_top,power_mw,134.014
+npe_top,setup_slack_ns,0.069948
 npe_top,synth_cells,7027
 npe_top,timed_endpoints,16142
-npe_top,wire_length_um,350906
+npe_top,wire_length_um,351542
