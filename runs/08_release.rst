@@ -157,9 +157,18 @@ where run 19's trial gave them within 3 ps. The clock balance after routing
 brought the skew from 108.2 to 99.6 ps with threshold swaps alone. The top's
 hold at FF is +3.3 ps, on its own feeder path from ``u_feeder.data_switch`` to
 ``u_feeder.u_pair_reg.q[0]``, where run 19 kept +11.6 ps. The trim is
-measured once on a trial without a trim and is not iterated, so a small change
-in the tile's views can move the tree by several picoseconds. A second trial,
-on a tree built with the first trim, is the next step on this structure.
+measured once on a trial without a trim, and a small change in the tile's views
+moved the final tree by several picoseconds.
+
+A second pass does not mend it. Measured on run 20's own routed tree, the trim
+comes out at +2.4 to +2.7 ps for the tiles of columns 0 and 1 and -2.9 to -4.3 ps
+for the others (the trial gave +7.0 to +7.6 and -1.9 to -3.6). The top's flow
+from the clock tree stage on, rebuilt with that trim on a copy of run 20's
+build, gave 116.6 ps of skew at SS before the clock balance and 110.7 ps after
+it, worse than run 20. The routed trunk follows the trim only to within several
+picoseconds, so the skew margin of this structure stays at a few picoseconds
+either way; more margin needs a shorter trunk or tile tree, as the closure
+record says.
 
 Every project check passes and fails on its bad input: the shares, the scan
 flush of the tile's 6 chains (1,148 to 1,150 flops) and the top's 52, the
