@@ -11,14 +11,18 @@ power the two instances. The ports and registers are specified in the
 *Wroxham-NPE interface specification* and the design in the *Wroxham-NPE
 specification*.
 
-The block is not signed off yet, and every figure below names the run that
-gave it. Run 19 is the whole sign-off of both levels, tile and top, from a
-clean checkout of commit ffb01a9 with the frozen RTL. Figures marked "the
-layouts of run 19" were measured on the hand-off views of those same layouts
-with the scripts named beside them. Runs 09 and 10 are the earlier whole
-sign-off runs of the tile and the top, with the flow of commit 2ba621e and its
-older clock trees. Figures that rest on the SRAM models, which have a typical
-view only, are estimates.
+Release 1.0 of the block comes from run 20, and the block is not signed off.
+Run 20 built both levels, tile and top, from a clean checkout of commit 0b7ea1d
+with the frozen RTL, ran the whole sign-off on each level and then the
+project's checks, and gathered the hand-off views. The tile's sign-off is OPEN
+on its control mutants alone (13 of 20 caught, where the bar is 14), and the
+top's is OPEN because it follows the tile. The release runs of both levels fail
+on that same item. The tile's fails its mutant check and passes the 27 others
+that apply, and the top's fails only ``levels``, because the tile's release
+verdict is FAIL, and passes 29. Every figure below names the run that gave it.
+Figures marked "the layouts of run 20" were measured on the hand-off views of
+those same layouts with the scripts named beside them. Figures that rest on the
+SRAM models, which have a typical view only, are estimates.
 
 Hand-off views
 ==============
@@ -42,7 +46,7 @@ flat timing. The SoC needs only those of the top.
    * - ``npe_top.v``
      - Netlist of the top with the scan chains stitched, the tiles as instances of ``npe_tile``
    * - ``npe_top_ss.spef`` and the other corners
-     - Extracted parasitics of the top
+     - Extracted parasitics of the top. The files of the three corners are the same, since one set of RC rules serves every corner.
    * - ``npe_top_ss.func.sdc``, ``npe_top_ss.shift.sdc`` and the other corners
      - Constraints of the routed top for each mode and corner, with the port budgets as plain numbers (see Hand-off constraints)
    * - ``npe_tile.v``, ``npe_tile_ss.spef`` and the other corners
@@ -75,7 +79,7 @@ registers, not from the clock pin. The mean is taken over the rising-edge
 registers of the top level on that clock, each midway between its early and
 late arrival with the 5% derate, on the built tree. The tiles, the SRAMs and
 the clock gates are left out. The figures below are the sign-off command's, on
-its own extraction of the routed top (run 19, commit ffb01a9).
+its own extraction of the routed top (run 20, commit 0b7ea1d).
 
 .. list-table:: Mean clock arrival at the registers (ps)
    :header-rows: 1
@@ -86,13 +90,13 @@ its own extraction of the routed top (run 19, commit ffb01a9).
      - TT
      - FF
    * - ``clk``
-     - 456.9
-     - 351.6
-     - 295.5
+     - 450.6
+     - 348.9
+     - 294.7
    * - ``ring_clk``
-     - 193.3
-     - 150.4
-     - 127.1
+     - 150.1
+     - 114.0
+     - 94.5
 
 The detector must be clocked so that its own registers see ``clk`` at that
 same mean arrival, at every corner. In other words, the SoC's tree balances
@@ -100,12 +104,13 @@ the ``clk`` pin of each instance as a sink whose insertion delay is the
 figure above, against the detector's registers. The ``det_`` budgets assume no
 offset between the two. An offset of ``d`` either way takes ``d`` from the
 setup margin of one direction and from the hold margin of the other. The
-registers on the ``det_`` paths lie within 4.3 ps of the mean at SS (run 19),
+registers on the ``det_`` paths lie within 8.3 ps of the mean at SS (run 20),
 so the mean is a fair stand-in for each of them.
 
-Across both levels every flop sees at most 498.2 ps of insertion delay at SS
-and 351.4 ps at FF, and the skew over all flops is 91.7 ps at SS and 88.6 ps at
-FF (flat timing of run 19). Both meet the limits of 600 ps and 100 ps.
+Across both levels every flop sees at most 501.8 ps of insertion delay at SS
+and 345.8 ps at FF, and the skew over all flops is 99.4 ps at SS and 81.2 ps at
+FF (flat timing of run 20). Both meet the limits of 600 ps and 100 ps, the skew
+at SS with 0.6 ps to spare.
 
 Detector interface timing
 =========================
@@ -117,7 +122,7 @@ input and 5 fF on each output, with 30 ps of setup and 10 ps of hold
 uncertainty and 5% derate early and late.
 
 For example, at SS a detector register launches a sample at its own clock
-edge, 456.9 ps after the edge at the ``clk`` pin, and the sample may reach the
+edge, 450.6 ps after the edge at the ``clk`` pin, and the sample may reach the
 ``det_smp_data`` pins up to 400 ps after that. In the other direction a tap
 leaves a block register at about the same arrival and reaches the ``det_tap``
 pins within 1000 - 450 - 30 = 520 ps, which leaves 450 ps for the SoC's wiring
@@ -146,7 +151,7 @@ arrivals. The files contain no ``source`` and read in a plain OpenSTA session.
 the sign-off SDC within 1 ps on the same netlist and parasitics
 (``flow/check_handoff_sdc.py``). The sign-off SDC is read in OpenROAD with the
 abstracts of the tiles and SRAMs, as sign-off reads it, and the hand-off SDC in
-a plain OpenSTA session. On the layouts of run 19 all six files matched to
+a plain OpenSTA session. On the layouts of run 20 all six files matched to
 within 0.01 ps at every port, and the comparison was seen to fail on a copy
 with one ``det_`` input 2 ps late (``make handoff-sdc-bad``). The functional
 files take these reference registers:
@@ -162,43 +167,47 @@ files take these reference registers:
      - Late arrival
    * - SS
      - ``clk``
-     - ``u_tapbus.g_hold[3].u_hold_reg.q[24]$_DFF_P_``
-     - 417.30
-     - 484.18
+     - ``u_ring.u_status_sender.data_held[77]$_DFF_P_``
+     - 418.58
+     - 482.54
    * - SS
      - ``ring_clk``
-     - ``u_ring.u_regs.forget_k[2]$_DFF_P_``
-     - 175.05
-     - 204.48
+     - ``u_ring.u_config_sender.data_held[17]$_DFF_P_``
+     - 137.71
+     - 162.40
    * - TT
      - ``clk``
-     - ``u_feeder.g_table[2].u_entry_reg.q[27]$_DFF_P_``
-     - 320.15
-     - 370.43
+     - ``u_tapbus.g_lane[1].g_station[1].u_station_reg.q[9]$_DFF_P_``
+     - 324.23
+     - 373.52
    * - TT
      - ``ring_clk``
-     - ``u_ring.u_regs.target1[0]$_DFF_P_``
-     - 136.12
-     - 157.89
+     - ``u_ring.u_regs.target2[7]$_DFF_P_``
+     - 104.49
+     - 123.45
    * - FF
      - ``clk``
-     - ``u_feeder.ram_addr[3]$_DFF_P_``
-     - 268.76
-     - 309.21
+     - ``u_feeder.g_table[7].u_entry_reg.q[30]$_DFF_P_``
+     - 274.31
+     - 315.01
    * - FF
      - ``ring_clk``
-     - ``u_ring.u_regs.init_diag[11]$_DFF_P_``
-     - 114.89
-     - 132.78
+     - ``u_ring.u_regs.target2[6]$_DFF_P_``
+     - 86.82
+     - 102.14
 
-The shift-mode files name their own registers, within 3.7 ps of these.
+The shift-mode files name their own registers, within 3.9 ps of these.
 
-These arrivals come from the layout tool's extraction, which the hand-off
-parasitics and Liberty views share. The sign-off command's extraction reads the
-clock tree of the same layout about 6 ps later at SS (a mean of 456.9 ps, where
-the reference register above sits at 450.7 ps midway between early and late),
-so a hand-off SDC and the sign-off SDC differ by that much in their numbers,
-while each matches the parasitics that it was read with.
+The hand-off parasitics, the Liberty views and these arrivals come from an
+extraction of the routed layout that counts the resistance of the vias, as the
+sign-off command's extraction does. In run 20 the hand-off parasitics and the
+sign-off command's were the same line for line at both levels. Each reference register above therefore sits
+on the mean arrival given under Clocks, midway between its early and late
+arrival, to within 0.01 ps at every corner (450.56 ps for ``clk`` at SS). It is
+also the register that the sign-off command picks, so a hand-off SDC carries the
+same numbers as the sign-off SDC. Up to run 19 (commit ffb01a9) the hand-off
+parasitics and views came from the layout tool's own extraction, which leaves
+the vias out and read the clock tree about 6 ps earlier at SS.
 
 Liberty views
 -------------
@@ -209,17 +218,18 @@ and hold arcs at the inputs already carry the block's 5% derate. Its
 clock-to-output arcs are nominal, with the early value in the arc marked by
 ``sdf_cond``, and take the SoC's own cell derate like those of any cell. The
 clock pins also have ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
-(269.5 and 411.7 ps for a rising ``clk`` at SS with no input transition). These
-are not the mean arrival at the registers, and a SoC tree that balanced on them
-would clock the detector 39 to 45 ps early against the ``det_`` reference,
-so it must balance on the mean arrival instead.
+(285.8 and 421.3 ps for a rising ``clk`` at SS with no input transition). These
+are not the mean arrival at the registers. A SoC tree that balanced on the late
+arc would clock the detector about 29 ps early against the ``det_`` reference at
+SS and about 9 ps late at FF, so it must balance on the mean arrival instead.
 
 ``make liberty-check`` compares the SS and FF views with flat timing of the
-routed netlists and parasitics that they were written from, at every ``det_``
-and ring port: setup and hold at the inputs, the late and early clock to output
-at the outputs. Both sessions use ideal input transitions, 5 fF of load and the
-5% derate, and no uncertainty. A view passes where every figure lies within
-10 ps of flat timing. On the layouts of run 19:
+routed netlists and parasitics that they were written from, which are the
+parasitics that sign-off reads, at every ``det_`` and ring port: setup and hold
+at the inputs, the late and early clock to output at the outputs. Both sessions
+use ideal input transitions, 5 fF of load and the 5% derate, and no
+uncertainty. A view passes where every figure lies within 10 ps of flat timing.
+In run 20 both views passed:
 
 .. list-table:: Liberty views less flat timing, largest difference (ps)
    :header-rows: 1
@@ -231,29 +241,26 @@ at the outputs. Both sessions use ideal input transitions, 5 fF of load and the
      - Late clock to output
      - Early clock to output
    * - SS
-     - +8.3 (``ring_in_data[5]``)
-     - +5.9 (``ring_in_frame``)
-     - -3.0 (``det_head_busy``)
-     - -0.7 (``det_head_busy``)
+     - +7.5 (``ring_in_data[7]``)
+     - +6.1 (``ring_in_frame``)
+     - +1.2 (``det_tap_coef[2]``)
+     - -0.4 (``det_tap_coef[35]``)
    * - FF
-     - +4.2 (``ring_in_data[5]``)
+     - +3.8 (``ring_in_data[7]``)
      - +2.6 (``ring_in_frame``)
-     - -1.4 (``det_head_busy``)
-     - -0.5 (``det_head_busy``)
+     - +0.8 (``det_tap_coef[29]``)
+     - -0.3 (``det_head_busy``)
 
 A positive difference in setup, hold or late clock to output is a pessimistic
-view, and so is a negative one in early clock to output. The check was seen to
-fail on a copy of the SS view whose setup at ``det_smp_valid`` was 20 ps
-shorter (``make liberty-check-bad``).
+view, and so is a negative one in early clock to output. No figure of either
+view was more than 0.6 ps optimistic. The check was seen to fail on a copy of
+the SS view whose setup at ``det_smp_valid`` was 20 ps shorter (``make
+liberty-check-bad``).
 
-On the layouts of runs 09 and 10, the same check on the sign-off runs' own
-netlists and parasitics failed at 128 port figures, and it has not been run
-again on those of run 19. There the SS view was up to 22.6 ps more pessimistic
-in setup, and up to 15.9 ps short in hold and 17.1 ps short in late clock to
-output (11.8, 11.6 and 14.8 ps at FF). Flat timing on the two extractions
-differed by nearly as much, so the views follow the layout tool's extraction
-rather than sign-off's. Until they are written from the same extraction as sign-off, the
-SoC should keep 20 ps of margin at these ports.
+Against sign-off's parasitics of run 19's layouts, the views written then from
+the layout tool's extraction missed this check at 34 port figures. The SS view
+was up to 21.9 ps pessimistic in setup, 13.3 ps short in hold and 13.6 ps short
+in late clock to output.
 
 Resets
 ======
@@ -350,7 +357,7 @@ shift, at up to 100 MHz on both clocks, and every scan port has half the shift
 period (5 ns) of input and output delay. The chains of the tiles and of the top
 run straight between top ports, and no chain mixes the two clocks.
 
-.. list-table:: Scan chains (the layouts of run 19)
+.. list-table:: Scan chains (the layouts of run 20)
    :header-rows: 1
    :widths: 30 30 15 25
 
@@ -382,7 +389,7 @@ The block has one supply, VDD, and its ground VSS, both on M9 straps that run
 north to south over the whole die. The figures below come from the sustained
 workload of the testbench, two updates per cycle, at TT (0.7 V).
 
-.. list-table:: Workload power at TT (run 19)
+.. list-table:: Workload power at TT (run 20)
    :header-rows: 1
    :widths: 45 20 35
 
@@ -403,7 +410,7 @@ workload of the testbench, two updates per cycle, at TT (0.7 V).
      - Estimate: the sign-off command counts 28.2 mW from their views and the 38.0 mW of the figures below
 
 The static IR drop inside the block is held to 2.0% at the top and 1.0% in the
-tiles, 3% per rail from the block's supply pins. Run 19 gave 0.46% (VDD) and
+tiles, 3% per rail from the block's supply pins. Run 20 gave 0.46% (VDD) and
 0.38% (VSS) in the tile and 1.31% and 1.25% at the top. The top's analysis
 counts each 64x256 SRAM at 4 mW and each 256x64 SRAM at 3 mW, 38 mW in all, and
 these figures are estimates.
@@ -434,7 +441,7 @@ Layout
 ======
 
 The top is 540.000 x 337.500 um. All signal pins are on its edges, and the
-positions below are their centers in the abstract of run 19:
+positions below are their centers in the abstract of run 20:
 
 .. list-table::
    :header-rows: 1
@@ -447,7 +454,7 @@ positions below are their centers in the abstract of run 19:
    * - ``det_*`` (98 pins)
      - West
      - M4
-     - y from 163.4 to 179.9
+     - y from 163.3 to 179.7
    * - ``clk``
      - South
      - M5
@@ -455,11 +462,11 @@ positions below are their centers in the abstract of run 19:
    * - ``ring_clk``, ``ring_in_*``, ``ring_out_*``, ``rst_n``, ``ring_rst_n``, ``scan_mode``
      - South
      - M5
-     - x from 186.3 to 190.6
+     - x from 186.4 to 190.6
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - South
      - M5
-     - x from 83.5 to 531.7
+     - x from 83.5 to 530.8
    * - VDD, VSS
      - Over the die
      - M9
