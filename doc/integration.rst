@@ -206,8 +206,9 @@ on the mean arrival given under Clocks, midway between its early and late
 arrival, to within 0.01 ps at every corner (450.56 ps for ``clk`` at SS). It is
 also the register that the sign-off command picks, so a hand-off SDC carries the
 same numbers as the sign-off SDC. Up to run 19 (commit ffb01a9) the hand-off
-parasitics and views came from the layout tool's own extraction, which leaves
-the vias out and read the clock tree about 6 ps earlier at SS.
+parasitics and views came from the layout tool's own extraction, which gave
+the same parasitics with and without via resistance and read the clock tree
+about 6 ps earlier at SS.
 
 Liberty views
 -------------
