@@ -160,7 +160,7 @@ hold at FF is +3.3 ps, on its own feeder path from ``u_feeder.data_switch`` to
 measured once on a trial without a trim, and a small change in the tile's views
 moved the final tree by several picoseconds.
 
-A second pass does not mend it. Measured on run 20's own routed tree, the trim
+A second pass does not mend it (run 21). Measured on run 20's own routed tree, the trim
 comes out at +2.4 to +2.7 ps for the tiles of columns 0 and 1 and -2.9 to -4.3 ps
 for the others (the trial gave +7.0 to +7.6 and -1.9 to -3.6). The top's flow
 from the clock tree stage on, rebuilt with that trim on a copy of run 20's

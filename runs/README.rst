@@ -242,6 +242,16 @@ runs of the routed levels (so are 09, 10, 17, 19 and the release run 20), whose 
      - routing and DRC checks pass
      - 14,335 own
      - 1,855 (cells), die 540.0 x 337.5 um, IR drop 1.31%
+   * - 21
+     - npe_top
+     - f9c17bd (RTL), e330099 (flow of 0b7ea1d)
+     - routed from the clock tree stage on a copy of run 20's build, with the trunk trim measured on run 20's own tree; not adopted (flat skew 110.7 ps at SS after the clock balance, by OpenROAD's extraction)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 
+     - 
 
 Records
 =======
@@ -253,7 +263,7 @@ Records
 * ``05_top_routed_signoff.rst``: the top's clock trunk, SRAM taps, routing and whole sign-off run (run 07).
 * ``06_reset_register_trunk_freeze.rst``: the tile's reset register, the rebuilt trunk, both levels' whole sign-off runs on the frozen RTL and the flat timing (runs 09 and 10).
 * ``07_clock_closure.rst``: the attempts on flat clock skew, the clock balance after routing, and the whole sign-off from a clean checkout (runs 11 to 19).
-* ``08_release.rst``: the timing views on sign-off's parasitics, and the release run of 1.0 with its verdicts and hand-off checksums (run 20).
+* ``08_release.rst``: the timing views on sign-off's parasitics, and the release run of 1.0 with its verdicts and hand-off checksums (run 20), and a second pass of the top's trunk trim (run 21).
 
 Flat timing of both levels
 ==========================
