@@ -481,6 +481,16 @@ def test_cases_up_to_date(tmp_path):
                    check=True)
     folder = os.path.join(ROOT, "tests", "cases")
     names = sorted(os.listdir(tmp_path))
+    assert names == sorted(name for name in os.listdir(folder) if not name.startswith(".") and name != "tile")
+    _, mismatch, errors = filecmp.cmpfiles(folder, tmp_path, names, shallow=False)
+    assert mismatch == [] and errors == []
+
+
+def test_tile_cases_up_to_date(tmp_path):
+    subprocess.run([sys.executable, os.path.join(ROOT, "model", "gen_tile_cases.py"), "--quiet", "--out", str(tmp_path)],
+                   check=True)
+    folder = os.path.join(ROOT, "tests", "cases", "tile")
+    names = sorted(os.listdir(tmp_path))
     assert names == sorted(name for name in os.listdir(folder) if not name.startswith("."))
     _, mismatch, errors = filecmp.cmpfiles(folder, tmp_path, names, shallow=False)
     assert mismatch == [] and errors == []
