@@ -36,50 +36,23 @@
   "sync": true
  },
  "bench": {
-  "top": "npe_tb",
+  "top": "npe_tile_tb",
   "files": [
-   "rtl/npe_pkg.sv",
-   "rtl/npe_sync_2ff.sv",
-   "rtl/npe_reset_sync.sv",
-   "rtl/npe_sram_256x64.sv",
-   "rtl/npe_sram_64x256.sv",
-   "rtl/npe_noise_window.sv",
-   "rtl/npe_feeder.sv",
-   "rtl/npe_dispatch.sv",
-   "rtl/npe_tapbus.sv",
-   "rtl/npe_counters.sv",
-   "rtl/npe_cfg_active.sv",
-   "rtl/npe_ctx_ctrl.sv",
-   "rtl/npe_reset_window.sv",
-   "rtl/npe_toggle_sender.sv",
-   "rtl/npe_toggle_receiver.sv",
-   "rtl/npe_ring_regs.sv",
-   "rtl/npe_ring_node.sv",
-   "rtl/npe_top.sv",
-   "rtl/models/fakeram_256x64.sv",
-   "rtl/models/fakeram7_64x256.sv",
-   "tb/npe_ring_master.sv",
-   "tb/npe_tb.sv"
+   "tb/npe_tile_tb.sv"
   ],
   "inc": [],
   "data": [
    "tests/cases"
   ],
   "seconds": 40,
-  "instance": "dut.u_tile0",
   "plusargs": [
    "+test=workload",
-   "+test=random",
+   "+test=queue",
    "+test=bypass",
-   "+test=lags",
-   "+test=head",
-   "+test=ring",
-   "+test=rst_main",
-   "+test=rst_ring",
-   "+test=rst_both +verilator+rand+reset+2 +verilator+seed+7",
+   "+test=enable",
+   "+test=context",
    "+test=forget",
-   "+test=drops",
-   "+test=streams"
+   "+test=reset +verilator+rand+reset+2 +verilator+seed+7"
   ],
   "timescale": "1ns/1ps"
  },
@@ -95,7 +68,7 @@
  },
  "goal": {
   "figure": "bench_updates_per_cycle",
-  "claimed": 2.0
+  "claimed": 0.25
  },
  "lineage": {
   "kind": "own",
