@@ -143,8 +143,8 @@ class Run:
 # factors at the edges of their legal ranges
 
 def edge_factor(rng, kind):
-    """A legal factor: diagonals never negative, entries within the 2^22 that full-scale noise
-    at k = 10 reaches."""
+    """A legal factor: diagonals never negative, a zero diagonal only in a zero row, entries
+    within the 2^22 that full-scale noise at k = 10 reaches."""
     top = ENTRY_LIMIT - 1
     if kind == "zero":
         return [[0] * (model.NCOL - i) for i in range(model.NCOL)]
@@ -159,7 +159,7 @@ def edge_factor(rng, kind):
         return [[rng.randint(1, 4000), rng.choice((-1, 1)) * rng.randint(1 << 21, top), rng.randint(-top, top)],
                 [diagonal, rng.randint(-top, top)], [rng.randint(1 << 21, top)]]
     if kind == "mixed":
-        return [[top, -(1 << 21), 3], [0, 1 << 20], [rng.randint(0, top)]]
+        return [[top, -(1 << 21), 3], [1, 1 << 20], [rng.randint(0, top)]]
     factor = []
     for i in range(model.NCOL):
         row = [rng.randint(0, top)] + [rng.randint(-top, top) for _ in range(model.NCOL - 1 - i)]
