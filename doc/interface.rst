@@ -581,8 +581,8 @@ Vectors and taps
 
 A vector on ``vec_*`` in cycle ``a`` is registered in cycle ``a + 1``, where the
 drop decision is made, and it can issue from cycle ``a + 2``. Issue cycles are
-those of phase 0 of a counter that is 0 during reset and in the first cycle
-after the registered ``rst_n`` is released. In an issue cycle the oldest queued
+``P + 4m`` (``m`` at least 1), where ``P`` is the first cycle in which ``rst_n``
+is high at the tile's port. In an issue cycle the oldest queued
 vector whose local pattern last issued at least 16 cycles earlier, or not since
 reset, issues first, and its entry is free for the arrivals of that cycle. The
 arrivals are then queued in order, lane 0 first, into the four entries, and an
@@ -612,12 +612,15 @@ Configuration and status
 The ``cfg_`` inputs change only at the load point of a head switch, while the
 tiles are idle, or while ``cfg_enable`` is 0. ``stat_idle`` is 1 when the queue
 is empty and no row operation, back-substitution or tap output is pending, as
-registered one cycle late. ``stat_drop`` gives the drops of the previous cycle.
-During reset ``stat_idle`` is 1 and ``stat_drop`` is 0.
+registered one cycle late. A vector in the tile's input register also counts,
+one that ``cfg_enable`` ignores included, so a vector on ``vec_*`` in cycle ``a``
+clears ``stat_idle`` in cycle ``a + 2``. ``stat_drop`` gives the drops of the
+previous cycle. During reset ``stat_idle`` is 1 and ``stat_drop`` is 0.
 
-During reset the queue is empty, nothing is in flight, the phase is 0 and every
-pattern is loaded with ``cfg_init_diag`` times the identity as it is during
-reset.
+``rst_n`` must stay low for at least three cycles, which the top's minimum at
+its own pin gives. During reset the queue is empty, nothing is in flight, and
+every pattern is loaded with ``cfg_init_diag`` times the identity, taking
+``cfg_init_diag`` as it is in the last cycle in which ``rst_n`` is low.
 
 Scan
 ====

@@ -364,9 +364,10 @@ drop decision is made, and enters the queue at the end of that cycle. It can
 issue from cycle ``a + 2``.
 
 The tile's logic leaves reset one cycle after its ``rst_n`` pin is released,
-through the reset register. A phase counter is 1 during that reset, so it is 0
-in the second cycle after the pin is released, and counts modulo 4. Issue
-cycles are those of phase 0. At the top every tile issues in cycles
+through the reset register. A phase counter is 1 during that reset and in the
+first cycle after it, and then counts modulo 4. Issue cycles are those of phase
+0, which are ``P + 4m`` (``m`` at least 1) when ``P`` is the first cycle in which
+the tile's ``rst_n`` pin is high. At the top every tile issues in cycles
 ``r + 2 + 4m`` (``m`` at least 1), where ``r`` is the first cycle in which
 ``rst_n`` is high at the top's pin (see Resets). In the one cycle in which the
 top is out of reset and the tile is not, the tile's valid and control inputs
@@ -415,7 +416,7 @@ The context port moves whole factors between the register file and the context
 SRAM. It is used only while ``stat_idle`` is 1 and no vector arrives. Its timing
 is in the interface specification.
 
-``rst_n`` empties the queue and every pipeline, sets the phase to 0 and loads
+``rst_n`` empties the queue and every pipeline, sets the phase to 1 and loads
 every pattern with ``delta`` times the identity, using ``cfg_init_diag`` as it
 is during reset.
 
