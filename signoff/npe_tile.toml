@@ -47,3 +47,9 @@ reason = "sat24 of a rotated entry or passed input never acts: with 12-bit noise
 module = "npe_scheduler"
 text = ["if (read_valid && stage_valid[stage]"]
 reason = "read_conflict feeds only the interlock assertion and is set only if the same-pattern interlock fails, which no input can make happen"
+
+# power from the tile's own workload, over its steady part at one vector every four cycles
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
