@@ -971,10 +971,16 @@ Verification
 
 The Python model implements this specification bit for bit, including the
 queues, the drops, the interlock and the head switches, and writes the expected
-files of every bench run. The top-level testbench is written from the
-specifications alone and tests the tile where it stands. Its runs are workload,
-random, bypass, lags, head, ring, rst_main, rst_ring, rst_both, forget, drops
-and streams. The design review lists which run covers each finding.
+files of every bench run. Two testbenches are written from the specifications
+alone. The top-level testbench tests the tile where it stands, through the
+top's ports, and its runs are workload, random, bypass, lags, head, ring,
+rst_main, rst_ring, rst_both, forget, drops and streams. The tile's own
+testbench (``npe_tile_tb``) judges the hardened tile at its own ports in every
+cycle where the interface specification defines an output, the context word
+and the status outputs included. Its runs are workload (one vector every four
+cycles, which gives the tile's power), queue, bypass, enable, context, forget
+and reset (from a random start). The design review lists which run covers each
+finding.
 
 Assertions must check that the update latency is 50 cycles, that a
 same-pattern vector issued exactly 16 cycles after the last one reads its rows
