@@ -38,7 +38,6 @@ TAP_COEF_BIT = 4
 IDLE_BIT = 28
 DROP_BIT = 29
 SAVE_CHECK_BIT = 31
-IDLE_OPEN_BIT = 32
 
 NOISE_MIN = -(1 << (model.NOISE_BITS - 1))
 NOISE_MAX = (1 << (model.NOISE_BITS - 1)) - 1
@@ -176,7 +175,6 @@ class Expected:
         self.idle = 1
         self.drop = 0
         self.save = None
-        self.idle_open = 0
 
     def word(self):
         value = self.judge << JUDGE_BIT
@@ -189,7 +187,6 @@ class Expected:
         value |= self.idle << IDLE_BIT
         value |= self.drop << DROP_BIT
         value |= int(self.save is not None) << SAVE_CHECK_BIT
-        value |= self.idle_open << IDLE_OPEN_BIT
         return value
 
 
@@ -280,13 +277,8 @@ class TileModel:
 
         # outputs of the next cycle
         following.tap = self.taps.pop(cycle + 1, None)
-        following.idle = int(not busy)
+        following.idle = int(not busy and not arriving)
         following.drop = drops
-
-        # The tile shows a vector in its port register as busy, also one that cfg_enable
-        # ignores, where the interface lists only the queue and the update. That one
-        # stat_idle is left open rather than judged either way.
-        following.idle_open = int(bool(any(run.vectors[cycle - 1])) and not busy)
 
 
 def check_settings(run, tile_model):
@@ -670,7 +662,7 @@ def write_run(run, tile_model, folder):
     counts = [run.length, len(loads), len(tile_model.saves), len(tile_model.updates),
               sum(tile_model.drops.values()), window[0], window[1]]
     write_file(base + ".stim", [f"{word:026x}" for word in words])
-    write_file(base + ".expect", [f"{expected.word():09x}" for expected in tile_model.expected])
+    write_file(base + ".expect", [f"{expected.word():08x}" for expected in tile_model.expected])
     write_file(base + ".load", [f"{word:036x}" for word in loads])
     write_file(base + ".save", [f"{word:036x}" for word in tile_model.saves])
     write_file(base + ".count", [f"{value:08x}" for value in counts])

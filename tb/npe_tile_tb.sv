@@ -29,8 +29,7 @@ module npe_tile_tb;
   localparam int IDLE_BIT = 28;
   localparam int DROP_BIT = 29;
   localparam int SAVE_CHECK_BIT = 31;
-  localparam int IDLE_OPEN_BIT = 32;
-  localparam int EXPECT_W = 36;
+  localparam int EXPECT_W = 32;
 
   // tile ports
   logic                   clk = 1'b0;
@@ -273,7 +272,7 @@ module npe_tile_tb;
       taps_seen++;
 
     // status
-    if (stat_idle !== word[IDLE_BIT] && !(word[IDLE_OPEN_BIT] && stat_idle === 1'b0))
+    if (stat_idle !== word[IDLE_BIT])
       fail($sformatf("cycle %0d: stat_idle %b, expected %b", cycle, stat_idle, word[IDLE_BIT]));
     if (stat_drop !== drop)
       fail($sformatf("cycle %0d: stat_drop %0d, expected %0d", cycle, stat_drop, drop));
