@@ -10,7 +10,8 @@ and D1 and D2 are the classes of violation that the first full pass left.
 Every fix below is part of the *Wroxham-NPE specification* and the
 *Wroxham-NPE interface specification*.
 
-The bench runs named below are those of the top-level testbench. The layout
+The bench runs named below are those of the top-level testbench, except in D2,
+which names the tile's own testbench. The layout
 runs for B1, B2, C4, C5 and C6 are runs 09 and 10 of the runs table (the frozen
 RTL, the four-buffer trunk), whose record gives the report lines.
 
@@ -126,8 +127,8 @@ RTL, the four-buffer trunk), whose record gives the report lines.
    * - D2
      - 13 of 20 control mutants caught in the tile against a bar of 14 (run 09). The survivors change only loads of data registers that are read in the cycle after their valid load, and the residual diagonal of pattern 2's last row.
      - Minor
-     - The bench reads every register's reset value over the ring after the start resets (also from a random start), checks STATUS after each ``rst_n``, and switches to a head before it is saved and after a reset that cut a save. The design is not changed.
-     - Run 19: 13 of 20 control mutants caught (bar 14) and 27 of 30 over all modules in the tile; 16 of 20 and 26 of 30 at the top. The seven survivors stay listed in ``signoff/pending`` with the reason that no test at the top's ports can see them
+     - The tile has a testbench of its own (``npe_tile_tb``), written from the interface specification, which compares every tile output in every cycle where the interface defines it: the taps with ``tap_valid``, the whole context word two cycles after each save (the residual diagonal included), and ``stat_idle`` and ``stat_drop``. The interface now states the tile's issue cycles, its minimum ``rst_n`` and when a vector makes the tile busy. The design is not changed.
+     - Run 22 (tile sign-off with its own bench): 14 of 20 control mutants caught (bar 14) and 28 of 30 over all modules, coverage 99.6% of lines and 99.1% of branches. The context-word comparison catches the pattern-2 write enable. Of the six control survivors that remain, five change only ``tap_coef`` in cycles without ``tap_valid`` after a reset, which the interface leaves open, and one (the reset term of the boundary's input delay, stage 5) changed no tile port in a trace over the top's twelve runs
 
 The review also worked the following through and found them sound: the row
 schedule with at most one read, one write-back and one boundary start per
