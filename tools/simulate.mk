@@ -98,3 +98,45 @@ reset-x-bad:
 	@if $(call reset_x_run,$(subst rtl/npe_tapbus.sv,$(RESET_X_DIR)/bad/npe_tapbus.sv,$(RESET_X_SOURCES)),$(RESET_X_DIR)/bad.log); \
 	then echo "the reset run passed a tap bus without reset"; exit 1; \
 	else grep -h "^RESET X\|control output unknown" $(RESET_X_DIR)/bad.log; echo "the reset run fails on a bad input, as it must"; fi
+
+# The tile's own testbench, with npe_tile alone as its design
+#   make bench-tile            every run in Poppy
+#   make bench-tile-verilator  every run in Verilator, as sign-off builds it
+TILE_BENCH_TOP := npe_tile_tb
+TILE_BENCH_RUNS := workload queue bypass enable context forget reset
+TILE_BENCH_DIR := $(BUILD)/bench_tile
+TILE_BENCH_SOURCES = $(call design_files,npe_tile) tb/npe_tile_tb.sv
+
+# the reset run starts the tile from a random state
+POPPY_TILE_START_reset := --two-state=random:$(BENCH_SEED) --two-state-module npe_tile
+VERILATOR_TILE_START_reset := +verilator+rand+reset+2 +verilator+seed+7
+
+.PHONY: bench-tile bench-tile-verilator $(TILE_BENCH_RUNS:%=bench-tile-poppy-%) \
+  $(TILE_BENCH_RUNS:%=bench-tile-verilator-%)
+
+bench-tile: $(TILE_BENCH_RUNS:%=bench-tile-poppy-%)
+
+bench-tile-verilator: $(TILE_BENCH_RUNS:%=bench-tile-verilator-%)
+
+$(TILE_BENCH_RUNS:%=bench-tile-poppy-%): bench-tile-poppy-%: $(TILE_BENCH_SOURCES)
+	@mkdir -p $(TILE_BENCH_DIR)/poppy
+	@echo "== tile bench $* (Poppy)"
+	@start=$$(date +%s); \
+	$(POPPY) sim $(TILE_BENCH_SOURCES) $(BENCH_CELLS) --top $(TILE_BENCH_TOP) --timescale 1ns/1ps \
+	  --seed $(BENCH_SEED) $(POPPY_TILE_START_$*) +test=$* +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(TILE_BENCH_DIR)/poppy/$*.log 2>&1; \
+	$(call bench_verdict,$(TILE_BENCH_DIR)/poppy/$*.log,$*)
+
+$(TILE_BENCH_DIR)/verilator/V$(TILE_BENCH_TOP): $(TILE_BENCH_SOURCES)
+	@mkdir -p $(@D)
+	@echo "== tile bench build (Verilator)"
+	$(VERILATOR) --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal --top-module $(TILE_BENCH_TOP) \
+	  $(TILE_BENCH_SOURCES) $(BENCH_CELLS) -Mdir $(@D) > $(@D)/build.log 2>&1 \
+	  || { tail -n 20 $(@D)/build.log; exit 1; }
+
+$(TILE_BENCH_RUNS:%=bench-tile-verilator-%): bench-tile-verilator-%: $(TILE_BENCH_DIR)/verilator/V$(TILE_BENCH_TOP)
+	@echo "== tile bench $* (Verilator)"
+	@start=$$(date +%s); \
+	$< +test=$* $(VERILATOR_TILE_START_$*) +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(TILE_BENCH_DIR)/verilator/$*.log 2>&1; \
+	$(call bench_verdict,$(TILE_BENCH_DIR)/verilator/$*.log,$*)
