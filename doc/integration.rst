@@ -11,15 +11,15 @@ power the two instances. The ports and registers are specified in the
 *Wroxham-NPE interface specification* and the design in the *Wroxham-NPE
 specification*.
 
-Release 1.0 of the block comes from run 20, and the block is not signed off.
-Run 20 built both levels, tile and top, from a clean checkout of commit 0b7ea1d
+Release 1.1 of the block comes from run 22, and both levels are signed off.
+Run 22 built both levels, tile and top, from a clean checkout of commit 7b9d521
 with the frozen RTL, ran the whole sign-off on each level and then the
-project's checks, and gathered the hand-off views. The tile's sign-off is OPEN
-on its control mutants alone (13 of 20 caught, where the bar is 14), and the
-top's is OPEN because it follows the tile. The release runs of both levels fail
-on that same item. The tile's fails its mutant check and passes the 27 others
-that apply, and the top's fails only ``levels``, because the tile's release
-verdict is FAIL, and passes 29. Every figure below names the run that gave it.
+project's checks, gathered the hand-off views, and applied the sign-off
+command's release bars at both levels, which pass. Its layouts are identical to
+those of run 20 (release 1.0, commit 0b7ea1d), so every figure below that names
+run 20 holds for release 1.1 unchanged. What changed is the tile's testbench,
+which now judges the tile at its own ports, and with it the tile's power.
+Every figure below names the run that gave it.
 Figures marked "the layouts of run 20" were measured on the hand-off views of
 those same layouts with the scripts named beside them. Figures that rest on the
 SRAM models, which have a typical view only, are estimates.
@@ -390,7 +390,7 @@ The block has one supply, VDD, and its ground VSS, both on M9 straps that run
 north to south over the whole die. The figures below come from the sustained
 workload of the testbench, two updates per cycle, at TT (0.7 V).
 
-.. list-table:: Workload power at TT (run 20)
+.. list-table:: Workload power at TT (run 22)
    :header-rows: 1
    :widths: 45 20 35
 
@@ -398,11 +398,11 @@ workload of the testbench, two updates per cycle, at TT (0.7 V).
      - Power (mW)
      - Note
    * - Whole instance, on VDD and back on VSS
-     - 134.0
-     - About 190 mA on each rail
+     - 207.7
+     - About 300 mA on each rail
    * - Eight tiles
-     - 64.1
-     - 8.01 mW each, from the tile's own run
+     - 137.8
+     - 17.23 mW each, from the tile's own run at one update every four cycles, over its steady part
    * - The top's own cells
      - 3.7
      -
@@ -411,8 +411,8 @@ workload of the testbench, two updates per cycle, at TT (0.7 V).
      - Estimate: the sign-off command counts 28.2 mW from their views and the 38.0 mW of the figures below
 
 The static IR drop inside the block is held to 2.0% at the top and 1.0% in the
-tiles, 3% per rail from the block's supply pins. Run 20 gave 0.46% (VDD) and
-0.38% (VSS) in the tile and 1.31% and 1.25% at the top. The top's analysis
+tiles, 3% per rail from the block's supply pins. Run 22 gave 0.53% (VDD) and
+0.44% (VSS) in the tile and 1.84% and 1.44% at the top, worst over tile 3. The top's analysis
 counts each 64x256 SRAM at 4 mW and each 256x64 SRAM at 3 mW, 38 mW in all, and
 these figures are estimates.
 

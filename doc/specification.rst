@@ -962,9 +962,10 @@ own check assumes a good supply at its pins. The SRAM macros count 4 mW for each
 64x256 and 3 mW for each 256x64, 38 mW in all. Both are estimates from the
 requirements, since the macros have only a typical view.
 
-The workload run gives ... mW for each tile and ... mW for the top's own cells,
-and the IR analysis gives ...% in the tile and ...% at the top; see the runs
-table.
+The tile's own workload run, at one update every four cycles, gives 17.23 mW
+for each tile, and the top's workload gives 3.7 mW for the top's own cells. The
+IR analysis then gives 0.53% in the tile and 1.84% at the top (run 22 of the
+runs table).
 
 Verification
 ============

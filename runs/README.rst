@@ -6,7 +6,7 @@ One row for each run that decided something. Timing is setup at SS (0.63 V,
 100 C) with 5% OCV, 30 ps uncertainty, ideal clocks, scan flops and clock gates
 in, as the placement step reports it. Runs 01 to 05 stop at placement, so
 hold, overflow and DRC say "not run" there; runs 06 and 07 are whole sign-off
-runs of the routed levels (so are 09, 10, 17, 19 and the release run 20), whose figures are the sign-off command's. Runs 11 to 16 and 18 are judged on flat timing of both routed levels with OpenROAD's extraction, the measure that the top's clock balance uses. Commits are those of the RTL and flow that each run used. ``runs/signoff.csv`` holds the main figures of run 20 as the sign-off command wrote them (``make signoff SIGNOFF_ARGS=--record``); its ``record`` check compares later runs with them.
+runs of the routed levels (so are 09, 10, 17, 19 and the release runs 20 and 22), whose figures are the sign-off command's. Runs 11 to 16 and 18 are judged on flat timing of both routed levels with OpenROAD's extraction, the measure that the top's clock balance uses. Commits are those of the RTL and flow that each run used. ``runs/signoff.csv`` holds the main figures of run 22 as the sign-off command wrote them (``make signoff SIGNOFF_ARGS=--record``); its ``record`` check compares later runs with them.
 
 .. list-table::
    :header-rows: 1
@@ -252,6 +252,26 @@ runs of the routed levels (so are 09, 10, 17, 19 and the release run 20), whose 
      - not run
      - 
      - 
+   * - 22
+     - npe_tile
+     - f9c17bd (RTL), 7b9d521 (flow of 0b7ea1d)
+     - release 1.1 run: routed, whole sign-off from a clean checkout with the tile's own testbench (PASS; release bars pass); layout identical to run 20
+     - +40.5
+     - 0
+     - +13.8 ps at FF
+     - routing and DRC checks pass
+     - 41,324
+     - 6,460 (cells), die 107.6 x 107.7 um, IR drop 0.53%
+   * - 22
+     - npe_top
+     - f9c17bd (RTL), 7b9d521 (flow of 0b7ea1d)
+     - release 1.1 run: routed, whole sign-off from a clean checkout (PASS; release bars pass); flat skew 99.4 ps at SS, 81.2 at FF; layout identical to run 20
+     - +69.9
+     - 0
+     - +3.3 ps at FF
+     - routing and DRC checks pass
+     - 14,335 own
+     - 1,855 (cells), die 540.0 x 337.5 um, IR drop 1.84%
 
 Records
 =======
@@ -264,6 +284,7 @@ Records
 * ``06_reset_register_trunk_freeze.rst``: the tile's reset register, the rebuilt trunk, both levels' whole sign-off runs on the frozen RTL and the flat timing (runs 09 and 10).
 * ``07_clock_closure.rst``: the attempts on flat clock skew, the clock balance after routing, and the whole sign-off from a clean checkout (runs 11 to 19).
 * ``08_release.rst``: the timing views on sign-off's parasitics, and the release run of 1.0 with its verdicts and hand-off checksums (run 20), and a second pass of the top's trunk trim (run 21).
+* ``09_release_1_1.rst``: the tile's own testbench, and the release run of 1.1 with both levels signed off, its figures against release 1.0 and the hand-off checksums (run 22).
 
 Flat timing of both levels
 ==========================
