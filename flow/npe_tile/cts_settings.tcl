@@ -9,7 +9,10 @@ set clock_wire_layers {M6 M5}
 # (run 11). The tree builder answers small changes of the aim with a level more or less, so the
 # aim was read at 40 to 47 ps (203 to 224 ps).
 set clock_root_buffer BUFx24_ASAP7_75t_SL
-set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+# Four buffer sizes let the builder size each level to its load: at the same mean latency the
+# registers' spread fell from 16.2 to 11.0 ps at the clock tree stage and from 18.7 to 10.9 ps
+# in flat timing of the routed tile (run 23), with 343 buffers against 470.
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_max_slew 40
 set clock_max_skew 15
 

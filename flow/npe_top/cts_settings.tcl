@@ -24,25 +24,27 @@ set tree_buffer_distance 120
 set tree_gate_options {-clone_clock_gates}
 
 # tile trunk
-# Buffer places (um) and cells: north of the clock pin between the SRAM and the tile, the east
-# end of the central channel, the middle of the channel, and the channel between tile columns
-# 0 and 1, from where one net reaches both western columns. A buffer takes about 30 ps at SS
-# and a reach of L um of the narrowest M6 about 0.0008 L^2 ps, so reaches near 180 um cost the
-# least per um: six buffers 120 um apart brought the far tiles their clock 357 ps after the
-# pin (flat timing of run 08).
+# Buffer places (um) and cells: one small buffer beside the register tree's root west of the
+# south-east SRAM, so that the port's driver sees 34 um of wire and no large input (the first
+# buffer of run 22 stood 52 um north and saw its clock 51 ps after the pin), then north through
+# the gap between the SRAM row and tile 3 to the channel, and west along it. Reaches of about
+# 110 um cost the least per um on the narrowest M6: about 47 ps a reach at SS after extraction,
+# against 65 to 70 ps for the 170 to 180 um reaches of run 22.
 set trunk_points {
-  535.5 51.8 BUFx24_ASAP7_75t_SL
-  535.5 168.9 BUFx24_ASAP7_75t_SL
-  365.0 168.9 BUFx24_ASAP7_75t_SL
-  185.4 168.9 BUFx24_ASAP7_75t_SL
+  502.5 2.4 BUFx12f_ASAP7_75t_SL
+  502.5 52.0 BUFx24_ASAP7_75t_SL
+  502.5 168.9 BUFx24_ASAP7_75t_SL
+  392.0 168.9 BUFx24_ASAP7_75t_SL
+  282.0 168.9 BUFx24_ASAP7_75t_SL
+  172.0 168.9 BUFx24_ASAP7_75t_SL
 }
-# Trunk buffer (index above) that drives each tile column's pins: the nearest one. With the last
-# buffer in the middle of column 1, driving columns 0 to 2, and column 3 on the third, every
-# column came through four buffers and similar wire: the tiles balanced within 12 ps at SS and
-# the FF skew fell from 90 to 78 ps, but the registers' routed tree spread by 39 ps and the SS
-# skew rose from 102 to 109 ps (runs 11 and 12).
-set tile_taps {0 3 1 3 2 2 3 1}
-# The trunk keeps the narrowest wire. The width table's next width (0.16 um) routed, and the
+# Trunk buffer (index above) that drives each tile column's pins: the channel buffer just east
+# of the column's pin, 18 to 47 um from it.
+set tile_taps {0 5 1 4 2 3 3 2}
+# The trunk keeps the narrowest wire at double spacing. A rule that doubles the width as well is
+# not kept: the router writes every segment of such a net at the default width and marks it
+# TAPER in the DEF, whether the rule widens all layers or M6 and M7 alone (runs 15 and 24), while
+# a rule of spacing alone is kept. The width table's next width (0.16 um) routed, and the
 # layout tool's extraction read it faster, but the sign-off command read the far tiles 50 ps
 # later than the layout tool did (skew 148.9 ps against 110.8 ps on the same layout); on the
 # narrowest wire the two agreed within a few ps (run 08).
