@@ -1,8 +1,8 @@
 # npe_top clock balance on the routed database, timing report, and the final database, DEF
 # and netlist
 #
-# The swaps change a clock pad's or a register root cell's threshold flavour, which keeps its
-# footprint and pins, so no wire moves.
+# The swaps change the threshold flavour of a clock cell of the top (trunk buffer, tile pad,
+# register tree buffer or clock gate), which keeps its footprint and pins, so no wire moves.
 
 source flow/common/setup.tcl
 source flow/npe_top/corners.tcl
@@ -16,7 +16,9 @@ set_propagated_clock [all_clocks]
 # swaps
 set block [ord::get_db_block]
 foreach {name master} $clock_swaps {
+  # The database keeps the brackets of flattened names escaped, as the DEF does.
   set inst [$block findInst $name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
   if {$inst eq "NULL"} { error "clock swap: no instance $name" }
   set new [[ord::get_db] findMaster $master]
   if {$new eq "NULL"} { error "clock swap: no cell $master" }

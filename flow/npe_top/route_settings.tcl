@@ -21,8 +21,9 @@ set hold_margin 3
 set sram_hold_margin 20
 set hold_buffer BUFx2_ASAP7_75t_R
 # hold on the routed layout, after the clock balance: one scan hop read -0.1 ps at FF in
-# sign-off (run 18)
-set routed_hold_margin 5
+# sign-off (run 18), and with a margin of 5 ps the feeder's pair register read +3.3 ps (run 22),
+# since the layout tool's extraction leaves out the cuts' resistance that sign-off counts
+set routed_hold_margin 10
 
 # fill
 set fill_cells {}
