@@ -169,6 +169,25 @@ $(BUILD)/npe_top/clock_swaps.tcl: $(BUILD)/npe_top/detail_route.odb $(BUILD)/npe
 	@python3 flow/npe_top/clock_balance.py $(CLOCK_BALANCE)/SS.txt $(CLOCK_BALANCE)/FF.txt --out $@.tmp
 	@mv $@.tmp $@
 
+# The same tables on the final top, for the check that a second balance finds nothing to gain.
+CLOCK_REPEAT := $(BUILD)/npe_top/clock_repeat
+$(CLOCK_REPEAT)/SS.txt: $(BUILD)/npe_top/final.odb $(BUILD)/npe_tile/openroad.spef \
+  flow/common/openroad_extract.tcl flow/npe_top/clock_balance.tcl constraints/npe_top.func.sdc
+	@mkdir -p $(CLOCK_REPEAT)
+	@echo "== npe_top clock balance tables of the final layout"
+	@DEF=$(BUILD)/npe_top/final.def SPEF=$(CLOCK_REPEAT)/top.spef TILE_LEF=$(BUILD)/npe_tile/views/npe_tile.lef \
+	  $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/common/openroad_extract.tcl > $(CLOCK_REPEAT)/extract.log 2>&1 \
+	  || (tail -20 $(CLOCK_REPEAT)/extract.log; exit 1)
+	@for corner in SS FF; do \
+	  CORNER=$$corner TILE_NETLIST=$(BUILD)/npe_tile/final.v TOP_NETLIST=$(BUILD)/npe_top/final.v \
+	  TILE_SPEF=$(BUILD)/npe_tile/openroad.spef TOP_SPEF=$(CLOCK_REPEAT)/top.spef OUT=$(CLOCK_REPEAT)/$$corner.txt.tmp \
+	  $(STA) -no_splash -threads 4 -exit flow/npe_top/clock_balance.tcl > $(CLOCK_REPEAT)/$$corner.log 2>&1 & \
+	done; wait
+	@for corner in SS FF; do grep -q "CLOCK BALANCE DONE $$corner" $(CLOCK_REPEAT)/$$corner.log \
+	  || { tail -20 $(CLOCK_REPEAT)/$$corner.log; exit 1; }; done
+	@mv $(CLOCK_REPEAT)/FF.txt.tmp $(CLOCK_REPEAT)/FF.txt
+	@mv $(CLOCK_REPEAT)/SS.txt.tmp $@
+
 $(BUILD)/npe_top/final.odb: $(BUILD)/npe_top/detail_route.odb $(BUILD)/npe_top/clock_swaps.tcl flow/npe_top/clock_eco.tcl \
   flow/npe_top/route_settings.tcl $(TOP_STAGE_COMMON)
 	$(call layout_stage,npe_top,flow/npe_top/clock_eco.tcl,clock_eco,SWAP_FILE=$(BUILD)/npe_top/clock_swaps.tcl)
