@@ -141,8 +141,9 @@ floorplan-check-top: $(TOP)/place.def
 level_stage = $(if $(wildcard $(BUILD)/$(1)/final.def),final,place)
 TILE_STAGE = $(call level_stage,npe_tile)
 TOP_STAGE = $(call level_stage,npe_top)
-PROJECT_CHECKS := flat-timing shares scan-flush-tile scan-flush-top reset-x handoff-sdc liberty-check
-BAD_INPUT_CHECKS := flat-timing-bad shares-bad scan-flush-bad reset-x-bad handoff-sdc-bad liberty-check-bad
+PROJECT_CHECKS := flat-timing shares scan-flush-tile scan-flush-top reset-x handoff-sdc liberty-check clock-balance-repeat
+BAD_INPUT_CHECKS := flat-timing-bad shares-bad scan-flush-bad reset-x-bad handoff-sdc-bad liberty-check-bad \
+  clock-balance-repeat-bad
 
 # flat timing: the sign-off runs' netlists and parasitics after routing, estimated ones before
 FLAT_STAGE = $(if $(wildcard $(TOP)/final.def),routed,placed)
@@ -256,6 +257,23 @@ liberty-check-bad: $(TOP)/views/npe_top.lef $(TILE)/views/npe_tile.lef
 	elif grep -q "miss: SS det_smp_valid setup" $(BUILD)/liberty_check_bad/check.log; \
 	then grep -h "miss:\|^LIBERTY CHECK" $(BUILD)/liberty_check_bad/check.log; echo "Liberty check fails on a bad input, as it must"; \
 	else cat $(BUILD)/liberty_check_bad/check.log; echo "Liberty check failed, but not on the changed arc"; exit 1; fi
+
+# The clock balance repeats on its own result: the final top's flat skew is within 2 ps of what
+# the balance foretold, and a second pass on it gains at most 2 ps.
+CLOCK_BALANCE_CHECK := python3 flow/npe_top/clock_balance.py --check $(TOP)/clock_swaps.tcl --tolerance-ps 2
+
+clock-balance-repeat: $(TOP)/clock_repeat/SS.txt
+	$(CLOCK_BALANCE_CHECK) $(TOP)/clock_repeat/SS.txt $(TOP)/clock_repeat/FF.txt --out $(TOP)/clock_repeat/swaps.tcl
+
+# The tables of the routed top before its balance, which must fail.
+clock-balance-repeat-bad: $(TOP)/clock_swaps.tcl
+	@mkdir -p $(BUILD)/clock_balance_bad
+	@if $(CLOCK_BALANCE_CHECK) $(TOP)/clock_balance/SS.txt $(TOP)/clock_balance/FF.txt \
+	  --out $(BUILD)/clock_balance_bad/swaps.tcl > $(BUILD)/clock_balance_bad/check.log; \
+	then echo "clock balance check passed a layout without its balance"; exit 1; \
+	elif grep -q "miss: .* foretold" $(BUILD)/clock_balance_bad/check.log; \
+	then grep -h "miss:\|^CLOCK BALANCE REPEAT" $(BUILD)/clock_balance_bad/check.log; echo "clock balance check fails on a bad input, as it must"; \
+	else cat $(BUILD)/clock_balance_bad/check.log; echo "clock balance check failed, but not on the foretold skew"; exit 1; fi
 
 # every project check and every bad input, reporting all that fail
 project-checks:
