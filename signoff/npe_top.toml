@@ -47,6 +47,8 @@ reason = "read_conflict feeds only the interlock assertion and is set only if th
 # supply feed points: a staggered 43.2 um grid on each rail's M9 straps, standing in for the SoC's
 # bumps over the block; the tiles load the grid at their own workload power
 [power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 sources.VDD = [["M9", 9.36, 21.6], ["M9", 9.36, 64.8], ["M9", 9.36, 108.0], ["M9", 9.36, 151.2], ["M9", 9.36, 194.4], ["M9", 9.36, 237.6], ["M9", 9.36, 280.8], ["M9", 9.36, 324.0], ["M9", 52.56, 21.6], ["M9", 52.56, 64.8], ["M9", 52.56, 108.0], ["M9", 52.56, 151.2], ["M9", 52.56, 194.4], ["M9", 52.56, 237.6], ["M9", 52.56, 280.8], ["M9", 52.56, 324.0], ["M9", 95.76, 21.6], ["M9", 95.76, 64.8], ["M9", 95.76, 108.0], ["M9", 95.76, 151.2], ["M9", 95.76, 194.4], ["M9", 95.76, 237.6], ["M9", 95.76, 280.8], ["M9", 95.76, 324.0], ["M9", 138.96, 21.6], ["M9", 138.96, 64.8], ["M9", 138.96, 108.0], ["M9", 138.96, 151.2], ["M9", 138.96, 194.4], ["M9", 138.96, 237.6], ["M9", 138.96, 280.8], ["M9", 138.96, 324.0], ["M9", 182.16, 21.6], ["M9", 182.16, 64.8], ["M9", 182.16, 108.0], ["M9", 182.16, 151.2], ["M9", 182.16, 194.4], ["M9", 182.16, 237.6], ["M9", 182.16, 280.8], ["M9", 182.16, 324.0], ["M9", 225.36, 21.6], ["M9", 225.36, 64.8], ["M9", 225.36, 108.0], ["M9", 225.36, 151.2], ["M9", 225.36, 194.4], ["M9", 225.36, 237.6], ["M9", 225.36, 280.8], ["M9", 225.36, 324.0], ["M9", 268.56, 21.6], ["M9", 268.56, 64.8], ["M9", 268.56, 108.0], ["M9", 268.56, 151.2], ["M9", 268.56, 194.4], ["M9", 268.56, 237.6], ["M9", 268.56, 280.8], ["M9", 268.56, 324.0], ["M9", 311.76, 21.6], ["M9", 311.76, 64.8], ["M9", 311.76, 108.0], ["M9", 311.76, 151.2], ["M9", 311.76, 194.4], ["M9", 311.76, 237.6], ["M9", 311.76, 280.8], ["M9", 311.76, 324.0], ["M9", 354.96, 21.6], ["M9", 354.96, 64.8], ["M9", 354.96, 108.0], ["M9", 354.96, 151.2], ["M9", 354.96, 194.4], ["M9", 354.96, 237.6], ["M9", 354.96, 280.8], ["M9", 354.96, 324.0], ["M9", 398.16, 21.6], ["M9", 398.16, 64.8], ["M9", 398.16, 108.0], ["M9", 398.16, 151.2], ["M9", 398.16, 194.4], ["M9", 398.16, 237.6], ["M9", 398.16, 280.8], ["M9", 398.16, 324.0], ["M9", 441.36, 21.6], ["M9", 441.36, 64.8], ["M9", 441.36, 108.0], ["M9", 441.36, 151.2], ["M9", 441.36, 194.4], ["M9", 441.36, 237.6], ["M9", 441.36, 280.8], ["M9", 441.36, 324.0], ["M9", 484.56, 21.6], ["M9", 484.56, 64.8], ["M9", 484.56, 108.0], ["M9", 484.56, 151.2], ["M9", 484.56, 194.4], ["M9", 484.56, 237.6], ["M9", 484.56, 280.8], ["M9", 484.56, 324.0], ["M9", 527.76, 21.6], ["M9", 527.76, 64.8], ["M9", 527.76, 108.0], ["M9", 527.76, 151.2], ["M9", 527.76, 194.4], ["M9", 527.76, 237.6], ["M9", 527.76, 280.8], ["M9", 527.76, 324.0]]
 sources.VSS = [["M9", 27.76, 43.2], ["M9", 27.76, 86.4], ["M9", 27.76, 129.6], ["M9", 27.76, 172.8], ["M9", 27.76, 216.0], ["M9", 27.76, 259.2], ["M9", 27.76, 302.4], ["M9", 70.96, 43.2], ["M9", 70.96, 86.4], ["M9", 70.96, 129.6], ["M9", 70.96, 172.8], ["M9", 70.96, 216.0], ["M9", 70.96, 259.2], ["M9", 70.96, 302.4], ["M9", 114.16, 43.2], ["M9", 114.16, 86.4], ["M9", 114.16, 129.6], ["M9", 114.16, 172.8], ["M9", 114.16, 216.0], ["M9", 114.16, 259.2], ["M9", 114.16, 302.4], ["M9", 157.36, 43.2], ["M9", 157.36, 86.4], ["M9", 157.36, 129.6], ["M9", 157.36, 172.8], ["M9", 157.36, 216.0], ["M9", 157.36, 259.2], ["M9", 157.36, 302.4], ["M9", 200.56, 43.2], ["M9", 200.56, 86.4], ["M9", 200.56, 129.6], ["M9", 200.56, 172.8], ["M9", 200.56, 216.0], ["M9", 200.56, 259.2], ["M9", 200.56, 302.4], ["M9", 243.76, 43.2], ["M9", 243.76, 86.4], ["M9", 243.76, 129.6], ["M9", 243.76, 172.8], ["M9", 243.76, 216.0], ["M9", 243.76, 259.2], ["M9", 243.76, 302.4], ["M9", 286.96, 43.2], ["M9", 286.96, 86.4], ["M9", 286.96, 129.6], ["M9", 286.96, 172.8], ["M9", 286.96, 216.0], ["M9", 286.96, 259.2], ["M9", 286.96, 302.4], ["M9", 330.16, 43.2], ["M9", 330.16, 86.4], ["M9", 330.16, 129.6], ["M9", 330.16, 172.8], ["M9", 330.16, 216.0], ["M9", 330.16, 259.2], ["M9", 330.16, 302.4], ["M9", 373.36, 43.2], ["M9", 373.36, 86.4], ["M9", 373.36, 129.6], ["M9", 373.36, 172.8], ["M9", 373.36, 216.0], ["M9", 373.36, 259.2], ["M9", 373.36, 302.4], ["M9", 416.56, 43.2], ["M9", 416.56, 86.4], ["M9", 416.56, 129.6], ["M9", 416.56, 172.8], ["M9", 416.56, 216.0], ["M9", 416.56, 259.2], ["M9", 416.56, 302.4], ["M9", 459.76, 43.2], ["M9", 459.76, 86.4], ["M9", 459.76, 129.6], ["M9", 459.76, 172.8], ["M9", 459.76, 216.0], ["M9", 459.76, 259.2], ["M9", 459.76, 302.4], ["M9", 502.96, 43.2], ["M9", 502.96, 86.4], ["M9", 502.96, 129.6], ["M9", 502.96, 172.8], ["M9", 502.96, 216.0], ["M9", 502.96, 259.2], ["M9", 502.96, 302.4]]
 
