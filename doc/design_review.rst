@@ -6,7 +6,9 @@ The architecture plan was reviewed against the requirements before any design
 work, by working concrete cases through it and recomputing its budgets. Findings
 R1 to R7 concern limits, errors and mode changes, B1 to B3 the budgets, and O1
 to O3 ordinary operation. Cases C1 to C6 come from a second review of the plan,
-and D1 and D2 are the classes of violation that the first full pass left.
+and D1 and D2 are the classes of violation that the first full pass left. D3
+and D4 come from a review of the clock plan of release 1.2, by a reviewer who
+had no part in it, against the requirements and the plan alone.
 Every fix below is part of the *Wroxham-NPE specification* and the
 *Wroxham-NPE interface specification*.
 
@@ -129,6 +131,16 @@ RTL, the four-buffer trunk), whose record gives the report lines.
      - Minor
      - The tile has a testbench of its own (``npe_tile_tb``), written from the interface specification, which compares every tile output in every cycle where the interface defines it: the taps with ``tap_valid``, the whole context word two cycles after each save (the residual diagonal included), and ``stat_idle`` and ``stat_drop``. The interface now states the tile's issue cycles, its minimum ``rst_n`` and when a vector makes the tile busy. The design is not changed.
      - Run 22 (tile sign-off with its own bench): 14 of 20 control mutants caught (bar 14) and 28 of 30 over all modules, coverage 99.6% of lines and 99.1% of branches. The context-word comparison catches the pattern-2 write enable. Of the six control survivors that remain, five change only ``tap_coef`` in cycles without ``tap_valid`` after a reset, which the interface leaves open, and one (the reset term of the boundary's input delay, stage 5) changed no tile port in a trace over the top's twelve runs
+   * - D3
+     - The skew budget of release 1.2 does not fit the tree as built. In its first trial (run 23) the skew before any balance is 98.4 ps at SS: the top's registers alone span 479.6 to 508.3 ps late, the register tree spreads 14.9 ps at the tree stage and the pads leave the tile pins 9 ps early to 10 ps late of their targets, each more than the 9 ps that the budget gives the balance between groups. A balance that moves only pads and root cells reaches 92.2 ps. The search could also make an SRAM clock later: one swap delays ``u_ctx_ram5``'s clock by about 10 ps at FF and takes its lead from 55 to about 44 ps, under the 50 ps of hold that the lead covers.
+     - Serious
+     - The specification says that the 90 ps aim rests on the balance after routing. The balance may swap every clock cell of the top (trunk buffers, pads, register tree buffers, clock gates), with the top's flops grouped by their clock net; it leaves out every swap that makes an SRAM clock later at either corner, and every move that gains less than 0.5 ps.
+     - Runs 23 to 27 and their record, "Release 1.2: a clock structure with margin". On run 27 the balance took the skew of its tables at SS from 98.4 to 86.3 ps with eight swaps, none of which makes an SRAM clock later; flat timing on the sign-off command's parasitics gives 86.3 ps at SS and 78.8 ps at FF (85.8 and 73.6 ps in shift) with 507.3 ps of insertion, and hold at FF of +15.1 ps at the top and +12.1 ps flat
+   * - D4
+     - The balance's figures (88.9 ps at SS and 75.4 ps at FF in the trial) are foretold by its tables, not measured, and the routed hold repair that follows the swaps adds and moves cells. A test that a second pass gains little would pass a layout that came out uniformly worse than foretold.
+     - Serious
+     - The same tables are taken on the final layout. Its skew must come within 2 ps of the foretold figure at SS and FF, and a second pass may gain at most 2 ps (``make clock-balance-repeat``, a project check that fails on the tables of the unbalanced layout). The release's flat timing on the sign-off command's parasitics measures the result.
+     - ``make clock-balance-repeat`` on run 27: 86.3 ps at SS against 86.3 ps foretold and 78.8 ps at FF against 78.7 ps, and a second pass finds no swap; on the tables of the unbalanced layout the same check fails with 98.4 ps against 86.3 ps foretold
 
 The review also worked the following through and found them sound: the row
 schedule with at most one read, one write-back and one boundary start per

@@ -844,68 +844,110 @@ and M9 carry power.
 Clock plan
 ==========
 
-``clk`` enters at the south-east corner, and its trunk runs west along the
-central channel. Each tile clock pin sits at the middle of the channel edge of
-the tile. The top tree balances those pins to the target latency of the top
-minus the insertion delay of the tile, and it balances its own registers to the
-same mean arrival. ``ring_clk`` drives a small tree for the ring node near the
-south edge.
+``clk`` enters at the south-east corner. Its trunk is built by hand, outside
+the tree builder, and runs north to the central channel and west along it. Each
+tile clock pin sits at the middle of the channel edge of the tile and hangs on
+the trunk. The top's own registers and the ten SRAM clock pins get a tree of
+their own from the tree builder, rooted at the pin. ``ring_clk`` drives a small
+tree for the ring node near the south edge.
 
-The trunk is built by hand, outside the tree builder, which could not bring the
-tile pins in before about 440 ps at SS. Four buffers stand north of the clock
-pin, at the east end of the central channel, in its middle and between tile
-columns 0 and 1, about 180 um apart on the narrowest M6 and M7 wire at double
-spacing; at about 30 ps a buffer, reaches near 180 um cost the least per um.
-Each tile pin takes the trunk net nearest to it and is padded with buffers in
-the channel until it meets its target. Where the farthest tile comes later than
-the registers less the tile's insertion delay, buffers at the root of the
-register tree hold the registers back. A trial layout, built and routed
-without it, gives a trim of routed against estimated arrival at each tile pin,
-and the tree stage balances on the estimate plus the trim. The wider wire of
-the width table was tried and dropped: sign-off's extraction read the far tiles
-50 ps later than the layout tool's did.
+The port's net carries the root of the register tree and one BUFx12f, placed
+beside it west of the south-east context SRAM, 34 um from the pin. The SDC
+drives every input with a BUFx2, and in release 1.1 the first trunk buffer
+stood 52 um north of the pin and saw its clock 51 ps after it. From the
+BUFx12f a BUFx24 in the gap between the SRAM row and tile 3 takes the clock to
+a BUFx24 in the channel at x = 502.5 um, and three more follow west along the
+channel at x = 392, 282 and 172 um. Reaches of about 110 um cost the least per
+um on this wire, about 47 ps each at SS after extraction. The trunk nets keep
+the narrowest M6 and M7 wire at double spacing. The router does not keep a
+rule that widens the wire: it writes every segment of such a net at the
+default width and marks it ``TAPER`` in the DEF.
+
+Each tile column takes the channel buffer just east of its pins, 18 to 47 um
+away. A tile pin is padded with LVT buffers in the channel until it sees the
+clock at its target, the registers' mean arrival less the tile's own mean
+insertion delay. Where the farthest tile comes later than that, buffers at the
+root of the register tree hold the registers back. A trial layout, built and
+routed without it, gives a trim of routed against estimated arrival at each
+tile pin, and the tree stage balances on the estimate plus the trim.
+
+The tile's tree is built by the tree builder from the tile's clock pin, with
+SLVT buffers of four sizes and SLVT clock gates. With two sizes its registers
+spread over 18.7 ps, with four over 10.9 ps, at the same latency.
+
+After routing, the top is balanced on flat timing of both levels at SS and FF,
+on OpenROAD's extraction as the sign-off command extracts. The flops are
+grouped by the clock net that drives them, and each tile is one group. For
+every trunk buffer, tile pad, register tree buffer and clock gate of the top,
+the timer tries the other threshold flavours of the same footprint, so that no
+wire moves, and records how far each group's latest late and earliest early
+arrival move. The swaps that give the least skew at the worse corner, single
+ones first and then pairs, go into the routed database, and hold is then mended
+on the routed layout. The same tables taken on the final layout must give the
+skew that the balance foretold within 2 ps, and a second pass on them may gain
+no more than 2 ps (``make clock-balance-repeat``).
 
 Insertion and skew
 ------------------
 
 The requirements limit the insertion delay to 600 ps and the skew to 100 ps at
-every flop across both levels. We plan about 300 ps for the top and 150 ps in
-the tile, 450 ps in all. The farthest flop sits about 400 um of trunk from the
-corner, which the plan's review estimated at 360 to 400 ps of top insertion.
+every flop across both levels. Release 1.2 aims at 90 ps at SS and at FF, to
+leave room for later changes to the top. The skew is measured on flat timing of
+both levels with the 5% derate, from the latest late arrival to the earliest
+early one, with no credit for a common path. The early arrival of a flop is
+about 0.853 of its late one at SS and 0.863 at FF, because the early clock also
+has faster edges. The skew is therefore the spread of the late arrivals plus
+about 0.147 of the earliest late arrival at SS (0.137 at FF).
 
-The skew budget is split as follows (second-review case 6).
+Release 1.1 (run 22) shows where the latency went, and release 1.2 (run 27)
+what the new structure gave, at SS on the sign-off command's parasitics. The
+skew is split at the flop with the earliest early arrival: the spread is the
+latest late arrival less that flop's late arrival, and the derate is that
+flop's late less its early arrival.
 
-===========================  ======
-Share                        ps
-===========================  ======
-Top tree                     25
-Tile tree                    20
-Derate (5% early and late)   45
-Drift between SS and FF      10
-Total                        100
-===========================  ======
+==============================================  ===========  ===========  ===========
+Segment (ps, SS, late arrivals)                 Release 1.1  Budget       Release 1.2
+                                                (run 22)     of 1.2       (run 27)
+==============================================  ===========  ===========  ===========
+Clock pin to the first trunk buffer             51           30           38
+Trunk to the far tiles' pins (column 0)         230          245          260
+Tile tree, root buffer to flops                 191 to 209   195 to 206   188 to 199
+Tiles' flops                                    471 to 502   480 to 490   489 to 506
+Top registers                                   473 to 502   480 to 490   481 to 507
+Spread                                          30.2         20           21.3
+Derate                                          69.3         69           65.0
+Skew                                            99.4         89           86.3
+==============================================  ===========  ===========  ===========
 
-The derate share is the 10% spread between early and late derate on 450 ps of
-latency that two flops do not share. The trunk enters at the east end, so the
-eastern tiles branch off first and share little of it with the western feeder,
-and we take no credit for common path. The drift share asks the tree to balance
-its branches with equal buffer depth rather than by padding. If more margin is
-needed, the insertion delay comes down, which frees 5 ps of derate for every
-50 ps. The skew is measured on flat timing of both levels at SS and FF with the
-derate, from the latest late arrival to the earliest early one. The derate
-works out at about 14% of the latency, not 10%, because the early clock also
-has faster edges: on the frozen layouts (runs 09 and 10) tile 7's registers
-arrive from 542.7 ps late and from 465.9 ps early at SS. Flat timing of those
-layouts gives 581.1 ps of insertion and 115.2 ps of skew at SS, and 386.9 ps
-and 104.2 ps at FF, so the skew limit is missed at both corners and the
-insertion limit is met. At SS the registers of both levels arrive within 38 ps
-of each other late, and the other 77 ps are the derate on about 543 ps of
-latency; at FF the far tiles come about 40 ps after the near ones, since the
-trunk is balanced at SS alone. The tile's own insertion came out at 216 to 235
-ps, not 150, because almost every register sits behind a clock gate, and the
-top's register tree, which the tree builder builds in twos, takes 400 to 470 ps
-at SS by itself. Meeting 100 ps takes less latency on both levels, not better
-balance alone.
+The far tiles set the latency. Their trunk is a chain of six buffers, and at
+SS a BUFx24 and 110 um of wire take about 47 ps, so about 580 um of trunk cost
+about 245 ps. The tile's tree takes about 200 ps in five
+buffer levels of 30 to 40 ps; a tree of large drivers with the builder's trees
+below it, tried at the clock tree stage, left the gated branches unbalanced. So
+the insertion stays near 480 ps, and the derate takes about 69 ps of the 90.
+What is left is spread. The tile's own tree spreads over 11 ps, and the eight
+tiles and the top's register groups must land within about 9 ps of it. In run
+22 the top's registers alone spread over 28 ps, which the balance could not
+touch, since it swapped only pads and root cells. At FF the latencies are about
+0.7 of those at SS, the derate takes about 44 ps, and the far tiles come about
+20 ps after the near ones, since the trunk's wire shrinks less than the pads
+from SS to FF, so about 75 ps is expected there.
+
+The tree stage cannot land the groups that closely. In the first trial of this
+plan (run 23) the register tree spread over 15 ps at the tree stage and the
+pads left the tile pins up to 10 ps off their targets, so that the skew before
+the balance was 98.4 ps at SS. The 90 ps aim rests on the balance after
+routing, which is why it may now swap every clock cell of the top and why its
+result is measured again on the final layout.
+
+In run 27 the balance took the skew from 98.4 to 86.3 ps at SS, with the far
+column's two trunk buffers and five register tree buffers made slower and one
+gated root made faster, so that the early groups wait for the latest. Flat
+timing gives 86.3 ps at SS and 78.8 ps at FF in the functional mode (85.8 and
+73.6 ps in shift), with 507.3 and 346.8 ps of insertion. The insertion is not
+the 400 ps that 90 ps of skew would need with a plain margin: on this floorplan
+the clock pin is 580 um of trunk from the far tiles, the router keeps that
+trunk on the narrowest wire, and the tile's tree did not come below 188 ps.
 
 SRAM clock pins
 ---------------
@@ -920,7 +962,9 @@ flops, each would need about three BUFx2 at FF, about 4,100 cells or 300 um2,
 against the 8% hold-buffer budget of about 144 um2 of the top's own cell area.
 The offset costs the SRAM write setup the same 50 to 70 ps out of more than
 800 ps of slack, and it helps the read path. The SRAM clock pins are not flops
-and stay outside the skew budget.
+and stay outside the skew budget. The balance after routing leaves out every
+swap that would make an SRAM clock pin later at SS or FF, so that it never eats
+into the lead.
 
 Detector port reference
 -----------------------
@@ -962,10 +1006,12 @@ own check assumes a good supply at its pins. The SRAM macros count 4 mW for each
 64x256 and 3 mW for each 256x64, 38 mW in all. Both are estimates from the
 requirements, since the macros have only a typical view.
 
-The tile's own workload run, at one update every four cycles, gives 17.23 mW
-for each tile, and the top's workload gives 3.7 mW for the top's own cells. The
-IR analysis then gives 0.53% in the tile and 1.84% at the top (run 22 of the
-runs table).
+Each level's power comes from the steady part of its own workload run, the
+window that its testbench prints: the tile's, at one update every four cycles,
+gives 16.20 mW for each tile, and the top's, at two updates per cycle, gives
+201.7 mW for the whole block, of which 5.8 mW are the top's own cells. The IR
+analysis then gives 0.31% in the tile and 1.75% at the top (run 27 of the runs
+table).
 
 Verification
 ============
@@ -1030,8 +1076,8 @@ below. Each follows from the review of the plan or from the sizing decision.
      - Second-review case 3
    * - Skew split (Floorplan)
      - 40 ps top, 35 ps tile, 25 ps for derate and drift
-     - 25 ps top, 20 ps tile, 45 ps derate, 10 ps drift
-     - Second-review case 6 and finding B2
+     - Derate about 0.147 of the latency at SS (69 ps), 20 ps of spread, against a 90 ps aim; 300 ps top and 150 ps tile latency not reached (about 300 and 200 ps)
+     - Second-review case 6, finding B2 and findings D3 and D4 (Insertion and skew)
    * - ``det_`` reference (Budgets)
      - Not stated
      - Mean clock arrival at the registers, with the detector clocked to match
