@@ -11,18 +11,17 @@ power the two instances. The ports and registers are specified in the
 *Wroxham-NPE interface specification* and the design in the *Wroxham-NPE
 specification*.
 
-Release 1.1 of the block comes from run 22, and both levels are signed off.
-Run 22 built both levels, tile and top, from a clean checkout of commit 7b9d521
+Release 1.2 of the block comes from run 27, and both levels are signed off.
+Run 27 built both levels, tile and top, from a clean checkout of commit df49e67
 with the frozen RTL, ran the whole sign-off on each level and then the
 project's checks, gathered the hand-off views, and applied the sign-off
-command's release bars at both levels, which pass. Its layouts are identical to
-those of run 20 (release 1.0, commit 0b7ea1d), so every figure below that names
-run 20 holds for release 1.1 unchanged. What changed is the tile's testbench,
-which now judges the tile at its own ports, and with it the tile's power.
-Every figure below names the run that gave it.
-Figures marked "the layouts of run 20" were measured on the hand-off views of
-those same layouts with the scripts named beside them. Figures that rest on the
-SRAM models, which have a typical view only, are estimates.
+command's release bars at both levels, which pass. What changed from release
+1.1 is the clock structure of both levels, with a balance after routing at the
+top, and the top's power, which is now taken over the steady window of its
+workload run. The RTL, constraints and testbenches are unchanged, but the
+layouts of run 27 replace those of release 1.1 (run 22), so every figure below
+comes from run 27 and names it. Figures that rest on the SRAM models, which have
+a typical view only, are estimates.
 
 Hand-off views
 ==============
@@ -79,7 +78,7 @@ registers, not from the clock pin. The mean is taken over the rising-edge
 registers of the top level on that clock, each midway between its early and
 late arrival with the 5% derate, on the built tree. The tiles, the SRAMs and
 the clock gates are left out. The figures below are the sign-off command's, on
-its own extraction of the routed top (run 20, commit 0b7ea1d).
+its own extraction of the routed top (run 27, commit df49e67).
 
 .. list-table:: Mean clock arrival at the registers (ps)
    :header-rows: 1
@@ -90,27 +89,29 @@ its own extraction of the routed top (run 20, commit 0b7ea1d).
      - TT
      - FF
    * - ``clk``
-     - 450.6
-     - 348.9
-     - 294.7
+     - 461.3
+     - 355.5
+     - 298.5
    * - ``ring_clk``
-     - 150.1
-     - 114.0
-     - 94.5
+     - 188.2
+     - 146.0
+     - 123.0
 
 The detector must be clocked so that its own registers see ``clk`` at that
 same mean arrival, at every corner. In other words, the SoC's tree balances
 the ``clk`` pin of each instance as a sink whose insertion delay is the
 figure above, against the detector's registers. The ``det_`` budgets assume no
 offset between the two. An offset of ``d`` either way takes ``d`` from the
-setup margin of one direction and from the hold margin of the other. The
-registers on the ``det_`` paths lie within 8.3 ps of the mean at SS (run 20),
-so the mean is a fair stand-in for each of them.
+setup margin of one direction and from the hold margin of the other. The 105
+registers on the ``det_`` paths lie within 7.8 ps of the mean at SS and within
+9.9 ps at FF (sign-off timing of run 27), so the mean is a fair stand-in for
+each of them.
 
-Across both levels every flop sees at most 501.8 ps of insertion delay at SS
-and 345.8 ps at FF, and the skew over all flops is 99.4 ps at SS and 81.2 ps at
-FF (flat timing of run 20). Both meet the limits of 600 ps and 100 ps, the skew
-at SS with 0.6 ps to spare.
+Across both levels every flop sees at most 507.3 ps of insertion delay at SS
+and 346.8 ps at FF, and the skew over all flops is 86.3 ps at SS and 78.8 ps at
+FF in the functional mode, 85.8 and 73.6 ps in shift (flat timing of run 27,
+commit df49e67). Both meet the limits of 600 ps and 100 ps. The skew also meets
+the release's own aim of 90 ps, at SS with 3.7 ps to spare.
 
 Detector interface timing
 =========================
@@ -122,7 +123,7 @@ input and 5 fF on each output, with 30 ps of setup and 10 ps of hold
 uncertainty and 5% derate early and late.
 
 For example, at SS a detector register launches a sample at its own clock
-edge, 450.6 ps after the edge at the ``clk`` pin, and the sample may reach the
+edge, 461.3 ps after the edge at the ``clk`` pin, and the sample may reach the
 ``det_smp_data`` pins up to 400 ps after that. In the other direction a tap
 leaves a block register at about the same arrival and reaches the ``det_tap``
 pins within 1000 - 450 - 30 = 520 ps, which leaves 450 ps for the SoC's wiring
@@ -151,9 +152,9 @@ arrivals. The files contain no ``source`` and read in a plain OpenSTA session.
 the sign-off SDC within 1 ps on the same netlist and parasitics
 (``flow/check_handoff_sdc.py``). The sign-off SDC is read in OpenROAD with the
 abstracts of the tiles and SRAMs, as sign-off reads it, and the hand-off SDC in
-a plain OpenSTA session. On the layouts of run 20 all six files matched to
-within 0.01 ps at every port, and the comparison was seen to fail on a copy
-with one ``det_`` input 2 ps late (``make handoff-sdc-bad``). The functional
+a plain OpenSTA session. In run 27 all six files matched to within 0.01 ps at
+every port, and the comparison was seen to fail on a copy with one ``det_``
+input 2 ps late (``make handoff-sdc-bad``). The functional
 files take these reference registers:
 
 .. list-table:: Reference registers of the functional hand-off SDCs (ps)
@@ -167,45 +168,47 @@ files take these reference registers:
      - Late arrival
    * - SS
      - ``clk``
-     - ``u_ring.u_status_sender.data_held[77]$_DFF_P_``
-     - 418.58
-     - 482.54
+     - ``u_feeder.g_table[1].u_entry_reg.q[13]$_DFF_P_``
+     - 428.25
+     - 494.41
    * - SS
      - ``ring_clk``
-     - ``u_ring.u_config_sender.data_held[17]$_DFF_P_``
-     - 137.71
-     - 162.40
+     - ``u_ring.u_status_receiver.data_out[60]$_DFF_P_``
+     - 172.94
+     - 203.36
    * - TT
      - ``clk``
-     - ``u_tapbus.g_lane[1].g_station[1].u_station_reg.q[9]$_DFF_P_``
-     - 324.23
-     - 373.52
+     - ``u_ring.u_status_sender.data_held[0]$_DFF_P_``
+     - 331.50
+     - 379.57
    * - TT
      - ``ring_clk``
-     - ``u_ring.u_regs.target2[7]$_DFF_P_``
-     - 104.49
-     - 123.45
+     - ``u_ring.u_status_receiver.data_out[0]$_DFF_P_``
+     - 134.88
+     - 157.21
    * - FF
      - ``clk``
-     - ``u_feeder.g_table[7].u_entry_reg.q[30]$_DFF_P_``
-     - 274.31
-     - 315.01
+     - ``u_dispatch.g_station[1].g_onward.u_data_reg.q[16]$_DFF_P_``
+     - 278.93
+     - 317.99
    * - FF
      - ``ring_clk``
-     - ``u_ring.u_regs.target2[6]$_DFF_P_``
-     - 86.82
-     - 102.14
+     - ``u_ring.u_regs.init_diag[1]$_DFF_P_``
+     - 113.72
+     - 132.23
 
-The shift-mode files name their own registers, within 3.9 ps of these.
+The shift-mode files name their own registers, whose midway arrivals lie within
+4 ps of these.
 
 The hand-off parasitics, the Liberty views and these arrivals come from an
 extraction of the routed layout that counts the resistance of the vias, as the
-sign-off command's extraction does. In run 20 the hand-off parasitics and the
-sign-off command's were the same line for line at both levels. Each reference register above therefore sits
-on the mean arrival given under Clocks, midway between its early and late
-arrival, to within 0.01 ps at every corner (450.56 ps for ``clk`` at SS). It is
-also the register that the sign-off command picks, so a hand-off SDC carries the
-same numbers as the sign-off SDC. Up to run 19 (commit ffb01a9) the hand-off
+sign-off command's extraction does. In run 27 the hand-off parasitics and the
+sign-off command's were the same line for line at both levels, the date line
+aside. Each reference register above therefore sits on the mean arrival given
+under Clocks, midway between its early and late arrival, to within 0.05 ps at
+every corner (461.33 ps for ``clk`` at SS). It is also the register that the
+sign-off command picks, so a hand-off SDC carries the same numbers as the
+sign-off SDC. Up to run 19 (commit ffb01a9) the hand-off
 parasitics and views came from the layout tool's own extraction, which gave
 the same parasitics with and without via resistance and read the clock tree
 about 6 ps earlier at SS.
@@ -219,10 +222,11 @@ and hold arcs at the inputs already carry the block's 5% derate. Its
 clock-to-output arcs are nominal, with the early value in the arc marked by
 ``sdf_cond``, and take the SoC's own cell derate like those of any cell. The
 clock pins also have ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
-(285.8 and 421.3 ps for a rising ``clk`` at SS with no input transition). These
-are not the mean arrival at the registers. A SoC tree that balanced on the late
-arc would clock the detector about 29 ps early against the ``det_`` reference at
-SS and about 9 ps late at FF, so it must balance on the mean arrival instead.
+(298.8 and 439.0 ps for a rising ``clk`` at SS with no input transition, 204.4
+and 312.4 ps at FF, run 27). These are not the mean arrival at the registers. A
+SoC tree that balanced on the late arc would clock the detector about 22 ps
+early against the ``det_`` reference at SS and about 14 ps late at FF, so it
+must balance on the mean arrival instead.
 
 ``make liberty-check`` compares the SS and FF views with flat timing of the
 routed netlists and parasitics that they were written from, which are the
@@ -230,7 +234,7 @@ parasitics that sign-off reads, at every ``det_`` and ring port: setup and hold
 at the inputs, the late and early clock to output at the outputs. Both sessions
 use ideal input transitions, 5 fF of load and the 5% derate, and no
 uncertainty. A view passes where every figure lies within 10 ps of flat timing.
-In run 20 both views passed:
+In run 27 both views passed:
 
 .. list-table:: Liberty views less flat timing, largest difference (ps)
    :header-rows: 1
@@ -242,19 +246,20 @@ In run 20 both views passed:
      - Late clock to output
      - Early clock to output
    * - SS
-     - +7.5 (``ring_in_data[7]``)
-     - +6.1 (``ring_in_frame``)
-     - +1.2 (``det_tap_coef[2]``)
-     - -0.4 (``det_tap_coef[35]``)
+     - +8.7 (``ring_in_data[5]``)
+     - +5.9 (``ring_in_frame``)
+     - -2.6 (``det_head_busy``)
+     - -0.9 (``det_tap_pattern[3]``)
    * - FF
-     - +3.8 (``ring_in_data[7]``)
+     - +4.5 (``ring_in_data[5]``)
      - +2.6 (``ring_in_frame``)
-     - +0.8 (``det_tap_coef[29]``)
-     - -0.3 (``det_head_busy``)
+     - -1.0 (``det_head_busy``)
+     - -0.4 (``det_head_busy``)
 
 A positive difference in setup, hold or late clock to output is a pessimistic
 view, and so is a negative one in early clock to output. No figure of either
-view was more than 0.6 ps optimistic. The check was seen to fail on a copy of
+view was more than 2.6 ps optimistic, and that one is the late clock to output
+of ``det_head_busy`` at SS. The check was seen to fail on a copy of
 the SS view whose setup at ``det_smp_valid`` was 20 ps shorter (``make
 liberty-check-bad``).
 
@@ -358,7 +363,7 @@ shift, at up to 100 MHz on both clocks, and every scan port has half the shift
 period (5 ns) of input and output delay. The chains of the tiles and of the top
 run straight between top ports, and no chain mixes the two clocks.
 
-.. list-table:: Scan chains (the layouts of run 20)
+.. list-table:: Scan chains (run 27)
    :header-rows: 1
    :widths: 30 30 15 25
 
@@ -388,9 +393,11 @@ Power
 
 The block has one supply, VDD, and its ground VSS, both on M9 straps that run
 north to south over the whole die. The figures below come from the sustained
-workload of the testbench, two updates per cycle, at TT (0.7 V).
+workload of the testbench, two updates per cycle, at TT (0.7 V). The top's own
+cells and the SRAMs are counted over the steady window of the top's workload run
+(2792.5 to 4840.5 ns), and each tile with the figure of its own run.
 
-.. list-table:: Workload power at TT (run 22)
+.. list-table:: Workload power at TT (run 27)
    :header-rows: 1
    :widths: 45 20 35
 
@@ -398,23 +405,23 @@ workload of the testbench, two updates per cycle, at TT (0.7 V).
      - Power (mW)
      - Note
    * - Whole instance, on VDD and back on VSS
-     - 207.7
-     - About 300 mA on each rail
+     - 201.7
+     - About 290 mA on each rail
    * - Eight tiles
-     - 137.8
-     - 17.23 mW each, from the tile's own run at one update every four cycles, over its steady part
+     - 129.6
+     - 16.20 mW each, from the tile's own run at one update every four cycles, over its steady part (167.5 to 2215.5 ns)
    * - The top's own cells
-     - 3.7
+     - 5.8
      -
    * - Ten SRAMs
      - 66.2
      - Estimate: the sign-off command counts 28.2 mW from their views and the 38.0 mW of the figures below
 
 The static IR drop inside the block is held to 2.0% at the top and 1.0% in the
-tiles, 3% per rail from the block's supply pins. Run 22 gave 0.53% (VDD) and
-0.44% (VSS) in the tile and 1.84% and 1.44% at the top, worst over tile 3. The top's analysis
-counts each 64x256 SRAM at 4 mW and each 256x64 SRAM at 3 mW, 38 mW in all, and
-these figures are estimates.
+tiles, 3% per rail from the block's supply pins. Run 27 gave 0.29% (VDD) and
+0.31% (VSS) in the tile and 1.75% and 1.36% at the top, worst over tile 1 on VDD
+and tile 3 on VSS. The top's analysis counts each 64x256 SRAM at 4 mW and each
+256x64 SRAM at 3 mW, 38 mW in all, and these figures are estimates.
 
 That analysis feeds each rail at fixed points on its M9 straps, standing in for
 the SoC's bumps over the block, and the SoC's supply must reach the block at
@@ -442,7 +449,7 @@ Layout
 ======
 
 The top is 540.000 x 337.500 um. All signal pins are on its edges, and the
-positions below are their centers in the abstract of run 20:
+positions below are their centers in the abstract of run 27:
 
 .. list-table::
    :header-rows: 1
@@ -455,7 +462,7 @@ positions below are their centers in the abstract of run 20:
    * - ``det_*`` (98 pins)
      - West
      - M4
-     - y from 163.3 to 179.7
+     - y from 163.4 to 180.3
    * - ``clk``
      - South
      - M5
@@ -463,11 +470,11 @@ positions below are their centers in the abstract of run 20:
    * - ``ring_clk``, ``ring_in_*``, ``ring_out_*``, ``rst_n``, ``ring_rst_n``, ``scan_mode``
      - South
      - M5
-     - x from 186.4 to 190.6
+     - x from 186.1 to 190.6
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - South
      - M5
-     - x from 83.5 to 530.8
+     - x from 83.5 to 531.1
    * - VDD, VSS
      - Over the die
      - M9

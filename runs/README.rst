@@ -6,7 +6,7 @@ One row for each run that decided something. Timing is setup at SS (0.63 V,
 100 C) with 5% OCV, 30 ps uncertainty, ideal clocks, scan flops and clock gates
 in, as the placement step reports it. Runs 01 to 05 stop at placement, so
 hold, overflow and DRC say "not run" there; runs 06 and 07 are whole sign-off
-runs of the routed levels (so are 09, 10, 17, 19 and the release runs 20 and 22), whose figures are the sign-off command's. Runs 11 to 16 and 18 are judged on flat timing of both routed levels with OpenROAD's extraction, the measure that the top's clock balance uses. Commits are those of the RTL and flow that each run used. ``runs/signoff.csv`` holds the main figures of run 22 as the sign-off command wrote them (``make signoff SIGNOFF_ARGS=--record``); its ``record`` check compares later runs with them.
+runs of the routed levels (so are 09, 10, 17, 19 and the release runs 20, 22 and 27), whose figures are the sign-off command's. Runs 11 to 16, 18 and 23 to 26 are judged on flat timing of both routed levels with OpenROAD's extraction, the measure that the top's clock balance uses. Commits are those of the RTL and flow that each run used. ``runs/signoff.csv`` holds the main figures of run 27 as the sign-off command wrote them (``make signoff SIGNOFF_ARGS=--record``); its ``record`` check compares later runs with them.
 
 .. list-table::
    :header-rows: 1
@@ -272,6 +272,66 @@ runs of the routed levels (so are 09, 10, 17, 19 and the release runs 20 and 22)
      - routing and DRC checks pass
      - 14,335 own
      - 1,855 (cells), die 540.0 x 337.5 um, IR drop 1.84%
+   * - 23
+     - both
+     - f9c17bd (RTL), 263d1e7
+     - routed, with the trunk from a buffer beside the pin in 110 um reaches and the tile tree of four buffer sizes; flat skew 98.4 ps at SS and 76.8 at FF before the clock balance, 92.2 and 77.6 after it (pads and root cells only), insertion 508.3 ps at SS, by OpenROAD's extraction
+     - not run
+     - not run
+     - not run
+     - not run
+     - 
+     - 
+   * - 24
+     - npe_top
+     - f9c17bd (RTL), 263d1e7 with a trunk rule of double width
+     - trial layout only: the router wrote every trunk segment at the default width (``TAPER``), and the far tile's pin saw its clock 4 to 9 ps later; dropped
+     - not run
+     - not run
+     - not run
+     - not run
+     - 
+     - 
+   * - 25
+     - npe_top
+     - f9c17bd (RTL), 263d1e7 with 200 um register tree reaches
+     - routed: the register tree 378 ps deep at the tree stage against 422, but two root delays held it back, and flat skew came to 100.3 ps at SS before the clock balance and 99.3 after it; dropped
+     - not run
+     - not run
+     - not run
+     - not run
+     - 
+     - 
+   * - 26
+     - npe_top
+     - f9c17bd (RTL), df49e67 (flow of 583ab8f)
+     - routed on run 23's tile, with the clock balance over every clock cell of the top and a 10 ps routed hold margin: flat skew 86.3 ps at SS and 78.8 at FF on the final layout, as foretold, and a second pass finds no swap; sign-off's slack, electrical and clock checks pass (setup +62.0 ps at SS, hold +15.1 ps at FF; tile +38.7 and +12.1)
+     - +62.0
+     - 0
+     - +15.1 ps at FF
+     - not run
+     - 
+     - hold buffers 4.77% of cell area
+   * - 27
+     - npe_tile
+     - f9c17bd (RTL), df49e67
+     - release 1.2 run: routed, whole sign-off from a clean checkout (PASS; release bars pass); tile tree of four buffer sizes
+     - +38.7
+     - 0
+     - +12.1 ps at FF
+     - routing and DRC checks pass
+     - 40,181
+     - 6,335 (cells), die 107.6 x 107.7 um, IR drop 0.31%
+   * - 27
+     - npe_top
+     - f9c17bd (RTL), df49e67
+     - release 1.2 run: routed, whole sign-off from a clean checkout (PASS; release bars pass); flat skew 86.3 ps at SS, 78.8 at FF; layout as run 26
+     - +62.0
+     - 0
+     - +15.1 ps at FF
+     - routing and DRC checks pass
+     - 15,361 own
+     - die 540.0 x 337.5 um, IR drop 1.75%
 
 Records
 =======
@@ -285,6 +345,7 @@ Records
 * ``07_clock_closure.rst``: the attempts on flat clock skew, the clock balance after routing, and the whole sign-off from a clean checkout (runs 11 to 19).
 * ``08_release.rst``: the timing views on sign-off's parasitics, and the release run of 1.0 with its verdicts and hand-off checksums (run 20), and a second pass of the top's trunk trim (run 21).
 * ``09_release_1_1.rst``: the tile's own testbench, and the release run of 1.1 with both levels signed off, its figures against release 1.0 and the hand-off checksums (run 22).
+* ``10_release_1_2.rst``: the clock budget of release 1.1, the attempts on a clock with margin, the review of the new clock plan, and the release run of 1.2 with its figures against release 1.1 and the hand-off checksums (runs 23 to 27).
 
 Flat timing of both levels
 ==========================
