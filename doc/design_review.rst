@@ -8,7 +8,10 @@ R1 to R7 concern limits, errors and mode changes, B1 to B3 the budgets, and O1
 to O3 ordinary operation. Cases C1 to C6 come from a second review of the plan,
 and D1 and D2 are the classes of violation that the first full pass left. D3
 and D4 come from a review of the clock plan of release 1.2, by a reviewer who
-had no part in it, against the requirements and the plan alone.
+had no part in it, against the requirements and the plan alone. E1 to E3 come
+from a review of the plan of ECO 1 (a quiet tap bus, release 1.3), by a
+reviewer with no part in it, against the requirements, the interface's tap
+outputs and main reset, and the ECO plan.
 Every fix below is part of the *Wroxham-NPE specification* and the
 *Wroxham-NPE interface specification*.
 
@@ -141,6 +144,21 @@ RTL, the four-buffer trunk), whose record gives the report lines.
      - Serious
      - The same tables are taken on the final layout. Its skew must come within 2 ps of the foretold figure at SS and FF, and a second pass may gain at most 2 ps (``make clock-balance-repeat``, a project check that fails on the tables of the unbalanced layout). The release's flat timing on the sign-off command's parasitics measures the result.
      - ``make clock-balance-repeat`` on run 27: 86.3 ps at SS against 86.3 ps foretold and 78.8 ps at FF against 78.7 ps, and a second pass finds no swap; on the tables of the unbalanced layout the same check fails with 98.4 ps against 86.3 ps foretold
+   * - E1
+     - The interface specification still said that an idle lane's fields carry no meaning, and nothing in it said that ``det_tap_pattern[9]`` follows ``det_tap_valid[1]``. A lane with ``det_tap_coef`` not 0 and its valid at 0 broke no written rule at the ports, though the interface is what the bench and the integrator work from.
+     - Serious
+     - The interface states the idle value (every field 0 while the lane's valid is 0, from ``q + 2`` of a main reset on), marked as release 1.3's, in the port table, the budgets paragraph and Tap outputs, with bit 9 equal to ``det_tap_valid[1]`` and bit 4 at 0.
+     - The bench's added check (``tap fields not 0``), written from that text: fails on release 1.2's RTL (``make eco1-bench-bad``) and passes every run on the patched RTL and the ECO's final netlist in the ECO top's sign-off run
+   * - E2
+     - The plan said that the outputs keep their timing arcs. ``det_tap_pattern[9]``, driven from a tie cell in release 1.2, has no arc in its Liberty and gains one through the port buffer of ``det_tap_valid[1]``, and both ``det_tap_valid`` nets gain an input (about 17 to 20 um of wire to the OR gate), on the two worst output paths (+226.6 and +251.2 ps at SS in run 27).
+     - Minor
+     - The specification says which arcs change and that the detector is timed against the ECO top's views. The hand-off gives those views.
+     - ECO top's sign-off run (output setup and hold at ``det_tap_valid`` and ``det_tap_pattern[9]``), its Liberty check and hand-off SDC check, and the port slack table of the release record
+   * - E3
+     - The plan said that a capture cycle loads the functional value. With ``station_valid[0]`` at 0 after shift, the bank's clock gate is closed in the capture cycle, so the bank keeps a shifted value with its valid at 0 until the lane's next update.
+     - Minor
+     - The specification and the interface define the idle value from a main reset on; the block needs a main reset after scan test in any case. The design is not changed.
+     - Scan flush of the ECO top (shift unchanged through every chain); the bench's check starts from a main reset
 
 The review also worked the following through and found them sound: the row
 schedule with at most one read, one write-back and one boundary start per

@@ -1013,6 +1013,134 @@ gives 16.20 mW for each tile, and the top's, at two updates per cycle, gives
 analysis then gives 0.31% in the tile and 1.75% at the top (run 27 of the runs
 table).
 
+ECO 1: a quiet tap bus (release 1.3)
+====================================
+
+Release 1.3 changes one behaviour of the tap bus. Up to release 1.2 a lane's
+``det_tap_pattern`` and ``det_tap_coef`` hold the last update while its
+``det_tap_valid`` is 0, and bit 4 of lane 1's pattern is always 1. From release
+1.3 on, every field of lane ``l`` reads 0 in every cycle in which
+``det_tap_valid[l]`` is 0, from cycle ``q + 2`` of a main reset on, the reset
+cycles included. The bus to the detector then toggles only when it carries an
+update, and the detector can check the idle value. The ports, every other
+output in every cycle, the tap slots and latencies, the ring register map, the
+counters and the tiles are those of release 1.2.
+
+The change is made as an engineering change order on release 1.2's routed top
+(run 27). The RTL, constraints, flow stage scripts and both testbenches of
+release 1.2 stay as they are and still rebuild it. The RTL change and the one
+added bench check are patches that the build applies to copies, and a script
+of the flow makes the change on the routed database by name. The ECO top has a
+sign-off configuration of its own with the same limits.
+
+The change
+----------
+
+The zeros are made at the D side of the last station (column 0) of each lane,
+whose registers drive the ports through an inverter and the port buffers. That
+station's bank now loads in the cycle after an update as well, and it loads
+zeros when no update arrives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Last station, lane ``l``
+     - Release 1.2
+     - Release 1.3
+   * - Clock-gate enable of the bank
+     - ``arrive_valid``, or reset
+     - ``arrive_valid`` or ``station_valid[0]``, or reset
+   * - Data loaded
+     - ``arrive_data``
+     - ``arrive_data`` with ``arrive_valid``, else 0
+   * - Bit 4 of the lane's pattern
+     - ``l``
+     - ``l`` and ``det_tap_valid[l]``
+
+The bank is cleared in reset as before, so its fields are 0 from ``q + 2`` to
+``r + 1``. Outside reset, a lane whose valid is 0 had either no update in the
+cycle before, and then kept the zeros that it already held, or an update, and
+then loaded zeros. The cycles ``q`` and ``q + 1`` still run normally, so the
+fields are 0 there too whenever valid is 0.
+
+We make the zeros at the D side and not after the registers for three reasons.
+The outputs keep their paths from the registers, so the ``det_`` output budget
+of 450 ps is spent as in release 1.2 (run 27: worst output setup +226.6 ps at SS
+on ``det_tap_valid[0]``, worst output hold +66.5 ps at FF on
+``det_tap_pattern[8]``). A gate after the registers would add its delay to
+every output path and would glitch when a new update follows an idle cycle,
+since valid rises as the held bits fall, which is the toggling that the change
+removes. At the D side the added gate lies on
+internal paths with room in both directions (run 27: +256.5 ps of setup at SS
+and +23.8 ps of hold at FF into the station's D pins), and its delay only adds
+to hold. The cost is one more clock edge on the bank after each update.
+
+The top's Liberty changes in three arcs. ``det_tap_pattern[9]``, a constant in
+release 1.2 with no arc, now has a clock-to-output arc through the port buffer
+of ``det_tap_valid[1]`` and its own buffer, and both ``det_tap_valid`` nets
+carry one more input (the OR gate, and for lane 1 the buffer of bit 9). An
+integrator times the detector against the ECO top's views, not release 1.2's.
+
+Scan is unchanged. No flop is added, the chains keep their order, and the
+bank's clock gate passes every edge while ``scan_en`` is 1, as before. The new
+gate acts only on the functional D input, so shift is the same. A capture cycle
+clocks the bank only when its enable is up, so after a scan test a lane can
+show fields that are not 0 with its valid at 0, until its next update. The
+idle value is defined from a main reset on, and the block needs one after scan
+test in any case.
+
+The ECO on the routed top
+-------------------------
+
+The ECO script reads release 1.2's final database and changes it in this order:
+
+#. It finds by name the 28 registers of each lane's last station, the bank's
+   clock gate, the lane's ``station_valid[0]`` register and the buffer that
+   drives ``det_tap_pattern[9]``. A name that is missing stops the script.
+#. It adds an AND gate in front of each station register's D pin, whose
+   second input is the D net of the lane's ``station_valid[0]`` register
+   (``arrive_valid`` and the synchronized reset) through one new buffer, and an
+   OR gate at the bank's clock-gate enable that also takes the lane's valid.
+   The buffer of ``det_tap_pattern[9]`` takes ``det_tap_valid[1]`` in place of
+   its tie cell, which stays in place without a load.
+#. It takes the fill out of a window around each lane's station, places the
+   new cells in free sites there with every other cell locked, and fills again.
+#. It routes the nets whose pins changed, after deleting their old wires, with
+   the router's incremental mode, and lists every other net that the router
+   had to redo, with the reason.
+#. It repairs hold only on the new paths and writes the final database, DEF,
+   netlist and GDS of the ECO top.
+
+The top is not synthesized, placed or given a clock tree again. The sign-off
+configuration of the ECO top keeps the locked limits of the top and compares
+the final layout with release 1.2's (ports, pins, pin order, outline, clock
+tree and placement), and checks equivalence against the patched RTL
+synthesized again. Its own targets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target
+     - Bound
+   * - Cells added
+     - At most 150
+   * - Cells removed and cells moved
+     - 0, or each listed with its reason (fill aside)
+   * - Nets rerouted
+     - At most 1% of the top's 19,157 nets (191)
+   * - Setup at SS, top and flat
+     - At least +30 ps
+   * - Hold at FF, flat
+     - At least +5 ps
+   * - Flat skew and insertion at SS and FF
+     - Within 1 ps of run 27's
+
+A metal-only version of this change would have needed spare cells beside each
+lane's last station: 28 AND gates, one buffer and one OR gate a lane. Release
+1.2 has no spare cells, so the ECO places new ones.
+
 Verification
 ============
 
