@@ -37,6 +37,15 @@ $(BUILD)/%/synth.v: tools/synth.tcl flow/common/platform.tcl constraints/%.func.
 	then echo "   synthesis done in $$(( $$(date +%s) - start )) s"; grep -h "FLOW-040" $(@D)/synth.log; \
 	else tail -25 $(@D)/synth.log; echo "   synthesis failed, see $(@D)/synth.log"; exit 1; fi
 
+# synthesis of the ECO's patched RTL, the netlist that the ECO's equivalence check compares
+$(ECO1)/npe_top/synth.v: tools/synth.tcl flow/common/platform.tcl constraints/npe_top.func.sdc
+	@mkdir -p $(@D)
+	@echo "== npe_top ECO 1 synthesis"
+	@start=$$(date +%s); \
+	if $(GATESYN) tools/synth.tcl npe_top $(@D) $(THREADS) $(call json_files,$(ECO1_DESIGN)) > $(@D)/synth.log 2>&1; \
+	then echo "   synthesis done in $$(( $$(date +%s) - start )) s"; grep -h "FLOW-040" $(@D)/synth.log; \
+	else tail -25 $(@D)/synth.log; echo "   synthesis failed, see $(@D)/synth.log"; exit 1; fi
+
 # layout stages
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v flow/%/floorplan.tcl flow/%/pins.tcl constraints/%.func.sdc $(FLOW_COMMON)
 	$(call layout_stage,$*,flow/$*/floorplan.tcl,floorplan)
@@ -191,6 +200,21 @@ $(CLOCK_REPEAT)/SS.txt: $(BUILD)/npe_top/final.odb $(BUILD)/npe_tile/openroad.sp
 $(BUILD)/npe_top/final.odb: $(BUILD)/npe_top/detail_route.odb $(BUILD)/npe_top/clock_swaps.tcl flow/npe_top/clock_eco.tcl \
   flow/npe_top/route_settings.tcl $(TOP_STAGE_COMMON)
 	$(call layout_stage,npe_top,flow/npe_top/clock_eco.tcl,clock_eco,SWAP_FILE=$(BUILD)/npe_top/clock_swaps.tcl)
+
+# ECO 1 on release 1.2's final top, with the start's clock balance tables beside it
+$(ECO1)/npe_top/final.odb: $(BUILD)/npe_top/final.odb $(BUILD)/npe_top/clock_swaps.tcl flow/npe_top/eco1.tcl \
+  flow/npe_top/route_settings.tcl $(TOP_STAGE_COMMON) $(BUILD)/npe_tile/views/npe_tile.lef
+	@mkdir -p $(@D)/clock_balance
+	@ln -sfn ../npe_tile $(ECO1)/npe_tile
+	@cp $(BUILD)/npe_top/final.odb $(@D)/start.odb
+	@cp $(BUILD)/npe_top/clock_swaps.tcl $(@D)/clock_swaps.tcl
+	@cp $(BUILD)/npe_top/clock_balance/SS.txt $(BUILD)/npe_top/clock_balance/FF.txt $(@D)/clock_balance/
+	@echo "== npe_top ECO 1"
+	@start=$$(date +%s); \
+	if DESIGN=npe_top BUILD_DIR=$(@D) THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYPNR) -exit flow/npe_top/eco1.tcl \
+	  > $(@D)/eco1.log 2>&1; \
+	then echo "   ECO done in $$(( $$(date +%s) - start )) s"; grep -h "^cells added\|^nets whose\|new paths, FF/min" $(@D)/eco1_report.txt; \
+	else tail -25 $(@D)/eco1.log; echo "   ECO failed, see $(@D)/eco1.log"; exit 1; fi
 
 # checks on a stage's database, one session for each mode
 $(BUILD)/%/checks.ok: $(BUILD)/%/global_place.odb flow/common/checks.tcl constraints/%.func.sdc constraints/%.shift.sdc

@@ -57,3 +57,14 @@ proc extract_for_timing {rules} {
 proc repair_routed_hold {margin rules} {
   repair_routed_timing -hold_margin $margin -extract_args [list -ext_model_file $rules] -skip_design -rounds 2
 }
+
+# ECO on a routed database: begin_layout_edits before the edits opens the router's incremental
+# session, route_layout_edits then places the new cells, routes the changed nets, runs the
+# detailed router and extracts the result, and closes the session.
+proc begin_layout_edits {} {
+  follow_edits
+}
+
+proc route_layout_edits {} {
+  follow_edits -detailed -extract_args [list -ext_model_file $::asap7_dir/rcx_patterns.rules]
+}

@@ -16,7 +16,9 @@ BENCH_DIR := $(BUILD)/bench
 
 # The ICG model is read where the kit keeps it.
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-BENCH_SOURCES := $(shell sed -e 's://.*::' tb/files.f)
+# source list of the bench; the ECO's checks give the patched bench's
+BENCH_FILES ?= tb/files.f
+BENCH_SOURCES := $(shell sed -e 's://.*::' $(BENCH_FILES))
 
 # rst_both starts the block from a random state in Poppy; in Verilator the
 # RTL assertions would judge that state before the reset has acted
@@ -37,21 +39,21 @@ bench: $(BENCH_RUNS:%=bench-poppy-%)
 bench-verilator: $(BENCH_RUNS:%=bench-verilator-%)
 
 # Poppy compiles and runs in one call
-$(BENCH_RUNS:%=bench-poppy-%): bench-poppy-%: tb/files.f $(BENCH_SOURCES)
+$(BENCH_RUNS:%=bench-poppy-%): bench-poppy-%: $(BENCH_FILES) $(BENCH_SOURCES)
 	@mkdir -p $(BENCH_DIR)/poppy
 	@echo "== bench $* (Poppy)"
 	@start=$$(date +%s); \
-	$(POPPY) sim -f tb/files.f $(BENCH_CELLS) --top $(BENCH_TOP) --timescale 1ns/1ps \
+	$(POPPY) sim -f $(BENCH_FILES) $(BENCH_CELLS) --top $(BENCH_TOP) --timescale 1ns/1ps \
 	  --seed $(BENCH_SEED) $(POPPY_START_$*) +test=$* +period_ns=$(BENCH_PERIOD_NS) \
 	  > $(BENCH_DIR)/poppy/$*.log 2>&1; \
 	$(call bench_verdict,$(BENCH_DIR)/poppy/$*.log,$*)
 
 # Verilator builds once, then runs from the project root
-$(BENCH_DIR)/verilator/V$(BENCH_TOP): tb/files.f $(BENCH_SOURCES)
+$(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_FILES) $(BENCH_SOURCES)
 	@mkdir -p $(@D)
 	@echo "== bench build (Verilator)"
 	$(VERILATOR) --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal --top-module $(BENCH_TOP) \
-	  -f tb/files.f $(BENCH_CELLS) -Mdir $(@D) > $(@D)/build.log 2>&1 \
+	  -f $(BENCH_FILES) $(BENCH_CELLS) -Mdir $(@D) > $(@D)/build.log 2>&1 \
 	  || { tail -n 20 $(@D)/build.log; exit 1; }
 
 $(BENCH_RUNS:%=bench-verilator-%): bench-verilator-%: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
@@ -88,14 +90,15 @@ reset-x:
 	else echo "RESET X FAIL: see $(RESET_X_DIR)/reset_x.log"; exit 1; fi
 
 # The same run on a copy of the tap bus whose output stations keep no reset, which must fail.
+RESET_X_TAPBUS = $(filter %/npe_tapbus.sv,$(RESET_X_SOURCES))
 reset-x-bad:
 	@mkdir -p $(RESET_X_DIR)/bad
 	@sed -e "s/station_valid <= '0;/station_valid <= station_valid;/" \
 	  -e 's/station_valid <= arrive_valid;/station_valid <= station_valid ^ arrive_valid;/' \
-	  rtl/npe_tapbus.sv > $(RESET_X_DIR)/bad/npe_tapbus.sv
-	@! cmp -s rtl/npe_tapbus.sv $(RESET_X_DIR)/bad/npe_tapbus.sv || (echo "the bad copy did not change"; exit 1)
+	  $(RESET_X_TAPBUS) > $(RESET_X_DIR)/bad/npe_tapbus.sv
+	@! cmp -s $(RESET_X_TAPBUS) $(RESET_X_DIR)/bad/npe_tapbus.sv || (echo "the bad copy did not change"; exit 1)
 	@echo "== reset from an unknown start, tap bus without its reset (Poppy)"
-	@if $(call reset_x_run,$(subst rtl/npe_tapbus.sv,$(RESET_X_DIR)/bad/npe_tapbus.sv,$(RESET_X_SOURCES)),$(RESET_X_DIR)/bad.log); \
+	@if $(call reset_x_run,$(patsubst $(RESET_X_TAPBUS),$(RESET_X_DIR)/bad/npe_tapbus.sv,$(RESET_X_SOURCES)),$(RESET_X_DIR)/bad.log); \
 	then echo "the reset run passed a tap bus without reset"; exit 1; \
 	else grep -h "^RESET X\|control output unknown" $(RESET_X_DIR)/bad.log; echo "the reset run fails on a bad input, as it must"; fi
 
