@@ -4,11 +4,18 @@ BUILD ?= build
 export FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
 
-# RTL of each level, in the order that its design file lists it
-design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+# RTL of each level, in the order that its design file lists it. DESIGN_JSON_<level> names another
+# design file, as the checks of the ECO's top do.
+design_json = $(or $(DESIGN_JSON_$(1)),designs/$(1).json)
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+design_files = $(call json_files,$(call design_json,$(1)))
 
 TILE := $(BUILD)/npe_tile
 TOP := $(BUILD)/npe_top
+
+# ECO 1 of release 1.3: its patched sources and its top, built on release 1.2's
+ECO1 := $(BUILD)/eco1
+ECO1_DESIGN := designs/npe_top_eco1.json
 
 .PHONY: synth-tile place-tile route-tile views-tile synth-top place-top ci-flow
 .DELETE_ON_ERROR:
@@ -29,7 +36,7 @@ views-top: $(TOP)/views/npe_top.lef
 .PHONY: cts-top route-top views-top
 
 $(TILE)/synth.v: designs/npe_tile.json $(call design_files,npe_tile)
-$(TOP)/synth.v: designs/npe_top.json $(call design_files,npe_top)
+$(TOP)/synth.v: $(call design_json,npe_top) $(call design_files,npe_top)
 
 # The top places the tile as a hard macro.
 $(TOP)/floorplan.odb: $(TILE)/views/npe_tile.lef
@@ -68,9 +75,13 @@ HANDOFF_FILES := npe_top.v npe_top.gds npe_top.lef $(HANDOFF_SDC) \
   $(foreach corner,$(VIEW_CORNERS),npe_top_$(corner).lib npe_top_$(corner).spef) \
   npe_tile.v npe_tile.gds npe_tile.lef $(foreach corner,$(VIEW_CORNERS),npe_tile_$(corner).lib npe_tile_$(corner).spef)
 
-handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(if $(ECO_BUILD),,handoff-eco1)
 	@cd $(HANDOFF) && sha256sum $(HANDOFF_FILES) > SHA256SUMS
 	@echo "== npe_top hand-off in $(HANDOFF): $(words $(HANDOFF_FILES)) files"
+
+# the same views of the ECO's top, with the tile's, in a folder of their own
+handoff-eco1: eco1-views
+	@$(ECO1_MAKE) handoff HANDOFF=$(HANDOFF)/eco1
 
 # each corner's view and parasitics come with the abstract
 $(TOP)/views/npe_top_%.lib: $(TOP)/views/npe_top.lef ;
@@ -120,7 +131,7 @@ $(HANDOFF)/npe_tile_%.lib: $(TILE)/views/npe_tile_%.lib
 $(HANDOFF)/npe_tile_%.spef: $(TILE)/npe_tile_%.spef
 	$(handoff_copy)
 
-.PHONY: handoff
+.PHONY: handoff handoff-eco1
 
 # floorplan and scan targets on the placed tile, and once on a bad input, which must fail
 FLOORPLAN_CHECK := python3 flow/check_floorplan.py
@@ -309,7 +320,8 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
 # the landing checks
-ci: model-test signoff-ci-tile signoff-ci-top ci-flow equiv-tile floorplan-check-tile early-tile early-top
+ci: model-test signoff-ci-tile signoff-ci-top signoff-ci-eco1 eco1-bench-bad ci-flow equiv-tile floorplan-check-tile early-tile \
+  early-top
 
 .PHONY: floorplan-check-tile floorplan-check-top signoff-ci-tile signoff-ci-top model-test early-tile early-top ci
 
@@ -331,13 +343,82 @@ pictures: doc/images/npe_top_placed.png doc/images/npe_tile_placed.png doc/image
 
 .PHONY: pictures
 
-# Every level from its sources to GDS, the sign-off command on each, then the project's own
-# checks; every step runs, and the target fails if any of them failed.
-signoff: route-tile views-tile route-top
+# ECO 1 of release 1.3, a quiet tap bus, on release 1.2's routed top
+# The patches apply to copies of the RTL and the benches in $(ECO1), which the ECO's design file
+# names. The ECO's top is built in $(ECO1)/npe_top beside a link to the tile, so that the rules of
+# the GDS, the views, the hand-off and the project checks serve it with BUILD=$(ECO1); its final
+# database comes from the ECO script alone, and the start's clock balance stands for its own.
+ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1) ECO_BUILD=1 DESIGN_JSON_npe_top=$(ECO1_DESIGN) \
+  SIGNOFF_TILE_DIR=$(BUILD)/signoff/npe_tile SIGNOFF_TOP_DIR=$(BUILD)/signoff/npe_top_eco1 \
+  -o $(ECO1)/npe_top/final.odb -o $(ECO1)/npe_top/clock_swaps.tcl
+
+$(ECO1)/sources.ok: eco/eco1/rtl.patch eco/eco1/bench.patch $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv)
+	@rm -rf $(ECO1)/rtl $(ECO1)/tb && mkdir -p $(ECO1)
+	@cp -r rtl tb $(ECO1)/
+	@patch -p1 -s -d $(ECO1) < eco/eco1/rtl.patch
+	@patch -p1 -s -d $(ECO1) < eco/eco1/bench.patch
+	@touch $@
+
+$(ECO1)/npe_top/synth.v: $(ECO1)/sources.ok $(ECO1_DESIGN)
+
+eco1: $(ECO1)/npe_top/final.odb $(ECO1)/npe_top/synth.v
+	@$(ECO1_MAKE) $(ECO1)/npe_top/final.gds
+
+eco1-views: eco1
+	@$(ECO1_MAKE) $(ECO1)/npe_top/views/npe_top.lef
+
+.PHONY: eco1 eco1-views
+
+# The ECO's abstract keeps every pin of release 1.2's; a copy with one pin moved must fail.
+LEF_PINS_CHECK := python3 flow/check_lef_pins.py
+
+eco1-lef-pins: eco1-views views-top
+	$(LEF_PINS_CHECK) $(TOP)/views/npe_top.lef $(ECO1)/npe_top/views/npe_top.lef
+
+eco1-lef-pins-bad: eco1-views
+	@mkdir -p $(ECO1)/lef_pins_bad
+	@awk '/^  PIN det_tap_valid\[1\]$$/ { pin = 1 } pin && $$1 == "RECT" && !done { $$3 += 0.054; $$5 += 0.054; done = 1 } \
+	  /^  END / { pin = 0 } { print }' $(ECO1)/npe_top/views/npe_top.lef > $(ECO1)/lef_pins_bad/npe_top.lef
+	@! cmp -s $(ECO1)/npe_top/views/npe_top.lef $(ECO1)/lef_pins_bad/npe_top.lef || (echo "the bad copy did not change"; exit 1)
+	@if $(LEF_PINS_CHECK) $(TOP)/views/npe_top.lef $(ECO1)/lef_pins_bad/npe_top.lef > $(ECO1)/lef_pins_bad/check.log; \
+	then echo "pin check passed an abstract with a moved pin"; exit 1; \
+	elif grep -q "miss: det_tap_valid\[1\]" $(ECO1)/lef_pins_bad/check.log; \
+	then grep -h "miss:\|^LEF PINS" $(ECO1)/lef_pins_bad/check.log; echo "pin check fails on a bad input, as it must"; \
+	else cat $(ECO1)/lef_pins_bad/check.log; echo "pin check failed, but not on the moved pin"; exit 1; fi
+
+# The patched bench on release 1.2's RTL must fail on its new check.
+ECO1_BENCH_BAD := $(ECO1)/bench_on_release_1_2
+
+eco1-bench-bad: $(ECO1)/sources.ok
+	@mkdir -p $(ECO1_BENCH_BAD)
+	@sed -e 's|^tb/npe_tb.sv|$(ECO1)/tb/npe_tb.sv|' tb/files.f > $(ECO1_BENCH_BAD)/files.f
+	@! cmp -s tb/files.f $(ECO1_BENCH_BAD)/files.f || (echo "the bench list did not change"; exit 1)
+	@$(MAKE) --no-print-directory bench-verilator-workload BENCH_DIR=$(ECO1_BENCH_BAD) BENCH_FILES=$(ECO1_BENCH_BAD)/files.f \
+	  > $(ECO1_BENCH_BAD)/check.log 2>&1; \
+	if grep -q "tap fields not 0" $(ECO1_BENCH_BAD)/verilator/workload.log; \
+	then grep -h -m 1 "tap fields not 0" $(ECO1_BENCH_BAD)/verilator/workload.log; \
+	  echo "the patched bench fails on release 1.2's RTL, as it must"; \
+	else tail -20 $(ECO1_BENCH_BAD)/check.log; echo "the patched bench did not fail on its new check"; exit 1; fi
+
+.PHONY: eco1-lef-pins eco1-lef-pins-bad eco1-bench-bad
+
+signoff-ci-eco1: $(ECO1)/sources.ok
+	$(SIGNOFF) run signoff/npe_top_eco1.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci-npe_top_eco1
+
+.PHONY: signoff-ci-eco1
+
+# Every level from its sources to GDS, the ECO included, the sign-off command on each, then the
+# project's own checks on release 1.2 and on the ECO's top; every step runs, and the target fails
+# if any of them failed.
+signoff: route-tile views-tile route-top eco1
 	@status=0; \
 	$(SIGNOFF) run signoff/npe_tile.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/npe_tile || status=1; \
 	$(SIGNOFF) run signoff/npe_top.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/npe_top || status=1; \
+	$(SIGNOFF) run signoff/npe_top_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/npe_top_eco1 || status=1; \
 	$(MAKE) -k project-checks || status=1; \
+	echo "== project checks of the ECO's top"; \
+	$(ECO1_MAKE) -k project-checks || status=1; \
+	$(MAKE) -k eco1-lef-pins eco1-lef-pins-bad eco1-bench-bad || status=1; \
 	exit $$status
 
 .PHONY: signoff
