@@ -265,6 +265,12 @@ $(BUILD)/%/final.png: $(BUILD)/%/final.def flow/common/picture.tcl
 	@DESIGN=$* BUILD_DIR=$(BUILD)/$* STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/common/picture.tcl \
 	  > $(BUILD)/$*/picture_final.log 2>&1 || (tail -20 $(BUILD)/$*/picture_final.log; exit 1)
 
+# ECO 1's area of the top, the added cells and their nets highlighted; the selection needs the GUI
+$(ECO1)/npe_top/eco1_area.png: $(ECO1)/npe_top/final.odb flow/npe_top/eco1_picture.tcl
+	@echo "== npe_top ECO 1 picture"
+	@DESIGN=npe_top BUILD_DIR=$(@D) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init flow/npe_top/eco1_picture.tcl \
+	  > $(@D)/picture_eco1.log 2>&1 || (tail -20 $(@D)/picture_eco1.log; exit 1)
+
 # equivalence of the tile's last CI netlist (scan chains stitched) with its RTL
 .PHONY: equiv-tile
 equiv-tile: $(BUILD)/npe_tile/eqcheck/pass
