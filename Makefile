@@ -338,8 +338,11 @@ doc/images/npe_top_routed.png: $(TOP)/final.png
 doc/images/npe_tile_routed.png: $(TILE)/final.png
 	convert $< -resize 360x -strip $@
 
+doc/images/npe_top_eco1_area.png: $(ECO1)/npe_top/eco1_area.png
+	convert $< -resize 900x -strip $@
+
 pictures: doc/images/npe_top_placed.png doc/images/npe_tile_placed.png doc/images/npe_top_routed.png \
-  doc/images/npe_tile_routed.png
+  doc/images/npe_tile_routed.png doc/images/npe_top_eco1_area.png
 
 .PHONY: pictures
 
