@@ -135,18 +135,24 @@ foreach lane {0 1} {
   lappend touched_nets [$valid_q getName]
 }
 
-# lane 1's pattern bit 4 follows its valid; the tie cell keeps its place without a load
-set lane_bit_net [$block findNet {det_tap_pattern[9]}]
-set lane_valid_net [$block findNet {det_tap_valid[1]}]
-if {$lane_bit_net eq "NULL" || $lane_valid_net eq "NULL"} { error "eco1: no net of the port det_tap_pattern\[9\] or det_tap_valid\[1\]" }
-set lane_bit_driver NULL
-foreach iterm [$lane_bit_net getITerms] {
-  if {[$iterm isOutputSignal]} { set lane_bit_driver [$iterm getInst] }
+# buffer that drives a port's net
+proc port_buffer {port} {
+  set net [$::block findNet $port]
+  if {$net eq "NULL"} { error "eco1: no net of the port $port" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  error "eco1: $port is not driven by a buffer"
 }
-if {$lane_bit_driver eq "NULL" || ![string match BUF* [[$lane_bit_driver getMaster] getName]]} {
-  error "eco1: det_tap_pattern\[9\] is not driven by a buffer"
-}
-puts $report "lane bit: [$lane_bit_driver getName] A from [[pin_net $lane_bit_driver A] getName] to det_tap_valid\[1\]"
+
+# Lane 1's pattern bit 4 follows its valid. Its port buffer takes the net ahead of the port buffer
+# of det_tap_valid[1], so that no path runs from one port's net to another port; the tie cell
+# keeps its place without a load.
+set lane_bit_driver [port_buffer {det_tap_pattern[9]}]
+set lane_valid_net [pin_net [port_buffer {det_tap_valid[1]}] A]
+puts $report "lane bit: [$lane_bit_driver getName] A from [[pin_net $lane_bit_driver A] getName] to [$lane_valid_net getName]"
 reconnect $lane_bit_driver A $lane_valid_net
 
 set touched_nets [lsort -unique $touched_nets]
