@@ -403,7 +403,20 @@ eco1-bench-bad: $(ECO1)/sources.ok
 	  echo "the patched bench fails on release 1.2's RTL, as it must"; \
 	else tail -20 $(ECO1_BENCH_BAD)/check.log; echo "the patched bench did not fail on its new check"; exit 1; fi
 
-.PHONY: eco1-lef-pins eco1-lef-pins-bad eco1-bench-bad
+# Release 1.2 still builds to run 27's files; the ECO's top in their place must fail.
+DIGEST_CHECK := python3 flow/gds_digest.py --check runs/release_1_2.sha256
+
+release-1-2-digests: route-tile route-top
+	$(DIGEST_CHECK) --root $(BUILD)
+
+release-1-2-digests-bad: eco1
+	@if $(DIGEST_CHECK) --root $(ECO1) > $(ECO1)/digests_bad.log; \
+	then echo "digest check passed the ECO's top as release 1.2's"; exit 1; \
+	elif grep -q "miss: npe_top/final.def" $(ECO1)/digests_bad.log; \
+	then grep -h "miss:\|^DIGESTS" $(ECO1)/digests_bad.log; echo "digest check fails on a bad input, as it must"; \
+	else cat $(ECO1)/digests_bad.log; echo "digest check failed, but not on the top's DEF"; exit 1; fi
+
+.PHONY: eco1-lef-pins eco1-lef-pins-bad eco1-bench-bad release-1-2-digests release-1-2-digests-bad
 
 signoff-ci-eco1: $(ECO1)/sources.ok
 	$(SIGNOFF) run signoff/npe_top_eco1.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci-npe_top_eco1
@@ -421,7 +434,7 @@ signoff: route-tile views-tile route-top eco1
 	$(MAKE) -k project-checks || status=1; \
 	echo "== project checks of the ECO's top"; \
 	$(ECO1_MAKE) -k project-checks || status=1; \
-	$(MAKE) -k eco1-lef-pins eco1-lef-pins-bad eco1-bench-bad || status=1; \
+	$(MAKE) -k eco1-lef-pins eco1-lef-pins-bad eco1-bench-bad release-1-2-digests release-1-2-digests-bad || status=1; \
 	exit $$status
 
 .PHONY: signoff
