@@ -160,6 +160,13 @@ $(BUILD)/npe_top/openroad.spef: $(BUILD)/npe_top/final.odb $(BUILD)/npe_tile/vie
 	  || (tail -20 $(BUILD)/npe_top/openroad_extract.log; exit 1)
 	@mv $@.tmp $@
 
+# In the ECO's build (ECO_BUILD set) the top's final database comes from the ECO stage alone and
+# its clock balance is the start's: both stand as given, so that no rule there (nor a pattern
+# rule) builds the top again from its netlist.
+ifdef ECO_BUILD
+$(BUILD)/npe_top/clock_swaps.tcl: ;
+$(BUILD)/npe_top/final.odb: ;
+else
 CLOCK_BALANCE := $(BUILD)/npe_top/clock_balance
 $(BUILD)/npe_top/clock_swaps.tcl: $(BUILD)/npe_top/detail_route.odb $(BUILD)/npe_tile/openroad.spef \
   flow/common/openroad_extract.tcl flow/npe_top/clock_balance.tcl flow/npe_top/clock_balance.py constraints/npe_top.func.sdc
@@ -177,6 +184,11 @@ $(BUILD)/npe_top/clock_swaps.tcl: $(BUILD)/npe_top/detail_route.odb $(BUILD)/npe
 	  || { tail -20 $(CLOCK_BALANCE)/$$corner.log; exit 1; }; done
 	@python3 flow/npe_top/clock_balance.py $(CLOCK_BALANCE)/SS.txt $(CLOCK_BALANCE)/FF.txt --out $@.tmp
 	@mv $@.tmp $@
+
+$(BUILD)/npe_top/final.odb: $(BUILD)/npe_top/detail_route.odb $(BUILD)/npe_top/clock_swaps.tcl flow/npe_top/clock_eco.tcl \
+  flow/npe_top/route_settings.tcl $(TOP_STAGE_COMMON)
+	$(call layout_stage,npe_top,flow/npe_top/clock_eco.tcl,clock_eco,SWAP_FILE=$(BUILD)/npe_top/clock_swaps.tcl)
+endif
 
 # The same tables on the final top, for the check that a second balance finds nothing to gain.
 CLOCK_REPEAT := $(BUILD)/npe_top/clock_repeat
@@ -196,10 +208,6 @@ $(CLOCK_REPEAT)/SS.txt: $(BUILD)/npe_top/final.odb $(BUILD)/npe_tile/openroad.sp
 	  || { tail -20 $(CLOCK_REPEAT)/$$corner.log; exit 1; }; done
 	@mv $(CLOCK_REPEAT)/FF.txt.tmp $(CLOCK_REPEAT)/FF.txt
 	@mv $(CLOCK_REPEAT)/SS.txt.tmp $@
-
-$(BUILD)/npe_top/final.odb: $(BUILD)/npe_top/detail_route.odb $(BUILD)/npe_top/clock_swaps.tcl flow/npe_top/clock_eco.tcl \
-  flow/npe_top/route_settings.tcl $(TOP_STAGE_COMMON)
-	$(call layout_stage,npe_top,flow/npe_top/clock_eco.tcl,clock_eco,SWAP_FILE=$(BUILD)/npe_top/clock_swaps.tcl)
 
 # ECO 1 on release 1.2's final top, with the start's clock balance tables beside it
 $(ECO1)/npe_top/final.odb: $(BUILD)/npe_top/final.odb $(BUILD)/npe_top/clock_swaps.tcl flow/npe_top/eco1.tcl \
