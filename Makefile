@@ -349,11 +349,12 @@ pictures: doc/images/npe_top_placed.png doc/images/npe_tile_placed.png doc/image
 # ECO 1 of release 1.3, a quiet tap bus, on release 1.2's routed top
 # The patches apply to copies of the RTL and the benches in $(ECO1), which the ECO's design file
 # names. The ECO's top is built in $(ECO1)/npe_top beside a link to the tile, so that the rules of
-# the GDS, the views, the hand-off and the project checks serve it with BUILD=$(ECO1); its final
-# database comes from the ECO script alone, and the start's clock balance stands for its own.
+# the GDS, the views, the hand-off and the project checks serve it with BUILD=$(ECO1). There,
+# ECO_BUILD keeps its final database as the ECO script wrote it, and the start's clock balance
+# stands for its own; command-line variables reach the nested makes of the checks, where -o
+# options would not.
 ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1) ECO_BUILD=1 DESIGN_JSON_npe_top=$(ECO1_DESIGN) \
-  SIGNOFF_TILE_DIR=$(BUILD)/signoff/npe_tile SIGNOFF_TOP_DIR=$(BUILD)/signoff/npe_top_eco1 \
-  -o $(ECO1)/npe_top/final.odb -o $(ECO1)/npe_top/clock_swaps.tcl
+  SIGNOFF_TILE_DIR=$(BUILD)/signoff/npe_tile SIGNOFF_TOP_DIR=$(BUILD)/signoff/npe_top_eco1
 
 $(ECO1)/sources.ok: eco/eco1/rtl.patch eco/eco1/bench.patch $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv)
 	@rm -rf $(ECO1)/rtl $(ECO1)/tb && mkdir -p $(ECO1)
