@@ -426,13 +426,20 @@ signoff-ci-eco1: $(ECO1)/sources.ok
 
 # Every level from its sources to GDS, the ECO included, the sign-off command on each, then the
 # project's own checks on release 1.2 and on the ECO's top; every step runs, and the target fails
-# if any of them failed.
+# if any of them failed. The ECO top's sign-off runs beside release 1.2's checks, which read none
+# of its files, and its report follows theirs.
+ECO1_SIGNOFF_LOG := $(BUILD)/signoff/npe_top_eco1.log
+
 signoff: route-tile views-tile route-top eco1
 	@status=0; \
 	$(SIGNOFF) run signoff/npe_tile.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/npe_tile || status=1; \
 	$(SIGNOFF) run signoff/npe_top.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/npe_top || status=1; \
-	$(SIGNOFF) run signoff/npe_top_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/npe_top_eco1 || status=1; \
+	echo "== sign-off of the ECO's top, beside the project checks of release 1.2"; \
+	$(SIGNOFF) run signoff/npe_top_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/npe_top_eco1 \
+	  > $(ECO1_SIGNOFF_LOG) 2>&1 & eco_signoff=$$!; \
 	$(MAKE) -k project-checks || status=1; \
+	wait $$eco_signoff || status=1; \
+	echo "== sign-off of the ECO's top"; cat $(ECO1_SIGNOFF_LOG); \
 	echo "== project checks of the ECO's top"; \
 	$(ECO1_MAKE) -k project-checks || status=1; \
 	$(MAKE) -k eco1-lef-pins eco1-lef-pins-bad eco1-bench-bad release-1-2-digests release-1-2-digests-bad || status=1; \
