@@ -6,7 +6,7 @@ One row for each run that decided something. Timing is setup at SS (0.63 V,
 100 C) with 5% OCV, 30 ps uncertainty, ideal clocks, scan flops and clock gates
 in, as the placement step reports it. Runs 01 to 05 stop at placement, so
 hold, overflow and DRC say "not run" there; runs 06 and 07 are whole sign-off
-runs of the routed levels (so are 09, 10, 17, 19 and the release runs 20, 22 and 27), whose figures are the sign-off command's. Runs 11 to 16, 18 and 23 to 26 are judged on flat timing of both routed levels with OpenROAD's extraction, the measure that the top's clock balance uses. Commits are those of the RTL and flow that each run used. ``runs/signoff.csv`` holds the main figures of run 27 as the sign-off command wrote them (``make signoff SIGNOFF_ARGS=--record``); its ``record`` check compares later runs with them.
+runs of the routed levels (so are 09, 10, 17, 19 and the release runs 20, 22 and 27, and run 29), whose figures are the sign-off command's. Rows marked ECO 1 are the ECO top of release 1.3, made by a script on release 1.2's routed top. Runs 11 to 16, 18 and 23 to 26 are judged on flat timing of both routed levels with OpenROAD's extraction, the measure that the top's clock balance uses. Commits are those of the RTL and flow that each run used. ``runs/signoff.csv`` holds the main figures of run 27 as the sign-off command wrote them (``make signoff SIGNOFF_ARGS=--record``); its ``record`` check compares later runs with them.
 
 .. list-table::
    :header-rows: 1
@@ -332,6 +332,46 @@ runs of the routed levels (so are 09, 10, 17, 19 and the release runs 20, 22 and
      - routing and DRC checks pass
      - 15,361 own
      - die 540.0 x 337.5 um, IR drop 1.75%
+   * - 28
+     - npe_top (ECO 1)
+     - f9c17bd (RTL) with ECO 1's patch, 8ec585d
+     - ECO 1 on a copy of run 27's routed top: 60 cells added, 124 nets rerouted, no start cell moved; whole sign-off of the ECO top passes every check but ``record`` (no row yet); the Liberty check fails at ``det_tap_pattern[9]`` (1,108.7 ps late clock to output in the model against 762.9 flat at SS), fixed in 0a70ec2
+     - +62.0
+     - 0
+     - +15.1 ps at FF
+     - routing and DRC checks pass
+     - 15,421 own
+     - die 540.0 x 337.5 um, IR drop 1.75%
+   * - 29
+     - npe_tile
+     - f9c17bd (RTL), 0a70ec2
+     - first release 1.3 run, stopped: release 1.2's tile rebuilt from a clean checkout to run 27's files; whole sign-off PASS
+     - +38.7
+     - 0
+     - +12.1 ps at FF
+     - routing and DRC checks pass
+     - 40,181
+     - 6,335 (cells), die 107.6 x 107.7 um, IR drop 0.31%
+   * - 29
+     - npe_top
+     - f9c17bd (RTL), 0a70ec2
+     - first release 1.3 run, stopped: release 1.2's top rebuilt to run 27's files (the GDS equal but for its header dates); whole sign-off PASS, project checks pass
+     - +62.0
+     - 0
+     - +15.1 ps at FF
+     - routing and DRC checks pass
+     - 15,361 own
+     - die 540.0 x 337.5 um, IR drop 1.75%
+   * - 29
+     - npe_top (ECO 1)
+     - f9c17bd (RTL) with ECO 1's patch, 0a70ec2
+     - first release 1.3 run, stopped: ECO 1 on the rebuilt top, 60 cells added, 124 nets rerouted, no start cell moved or removed; whole sign-off PASS with the ``frozen`` check and the ECO's goals; flat timing, shares, scan flush and reset run pass; then the checks' nested makes built the top again over the ECO's layout, and the run was stopped (fixed in 1020a72)
+     - +62.0
+     - 0
+     - +15.1 ps at FF
+     - routing and DRC checks pass
+     - 15,421 own
+     - die 540.0 x 337.5 um, IR drop 1.75%
 
 Records
 =======
@@ -346,6 +386,7 @@ Records
 * ``08_release.rst``: the timing views on sign-off's parasitics, and the release run of 1.0 with its verdicts and hand-off checksums (run 20), and a second pass of the top's trunk trim (run 21).
 * ``09_release_1_1.rst``: the tile's own testbench, and the release run of 1.1 with both levels signed off, its figures against release 1.0 and the hand-off checksums (run 22).
 * ``10_release_1_2.rst``: the clock budget of release 1.1, the attempts on a clock with margin, the review of the new clock plan, and the release run of 1.2 with its figures against release 1.1 and the hand-off checksums (runs 23 to 27).
+* ``11_release_1_3.rst``: ECO 1 (a quiet tap bus) on release 1.2's routed top, its review, the ECO script's steps and figures, the trial, and the first release run of 1.3, stopped (runs 28 and 29).
 
 Flat timing of both levels
 ==========================

@@ -1,0 +1,261 @@
+====================================
+Release 1.3: ECO 1, a quiet tap bus
+====================================
+
+Release 1.3 is the block's first engineering change, made on release 1.2's
+routed top (run 27) in the form that the requirements give for one. From
+release 1.3 on, every field of a tap lane reads 0 in every cycle in which the
+lane's ``det_tap_valid`` is 0, from cycle ``q + 2`` of a main reset on, so the
+bus to the detector toggles only when it carries an update and lane 1's pattern
+bit 4 no longer sits at 1. The RTL (f9c17bd), constraints, flow stage scripts
+and both testbenches of release 1.2 are unchanged, and ``make`` still builds
+release 1.2 to run 27's files. The RTL change and the one added bench check are
+patches in ``eco/eco1`` that the build applies to copies, the layout change is
+``flow/npe_top/eco1.tcl`` on release 1.2's final database, and the ECO top has
+its own sign-off configuration, ``signoff/npe_top_eco1.toml``. Run 28 was the
+trial on a copy of run 27's build, and run 29 is the release run.
+
+The change and where the zeros are made
+---------------------------------------
+
+The last station of each lane (column 0, next to the west edge) drives the
+ports through an inverter and the port buffers. Its bank now also loads in the
+cycle after an update, and it loads zeros when no update arrives: the bank's
+clock-gate enable gains ``station_valid[0]``, and its D input is the arriving
+data with ``arrive_valid``, else 0. Bit 4 of a lane's pattern is the lane number
+with the lane's valid.
+
+We put the zeros at the D side. Run 27's sign-off gave the ``det_tap`` outputs
++226.6 ps of output setup at SS at worst (``det_tap_valid[0]``) against the
+450 ps output budget, and +66.5 ps of output hold at FF (``det_tap_pattern[8]``).
+Zeros after the registers would have put a gate on every output path and would
+glitch when an update follows an idle cycle, since valid rises while held bits
+fall. At the D side the gate sits on internal paths with +256.5 ps of setup at SS
+and +23.8 ps of hold at FF (run 27), and it only adds to hold; the outputs keep
+their paths from the registers.
+
+Review
+------
+
+The plan (the specification's ECO 1 section and the RTL patch) was read by a
+reviewer with no part in it, against the requirements, the interface's tap
+outputs and main reset, and the plan. It found no functional fault in any reset
+cycle (``q``, ``q + 1``, ``q + 2``, ``r + 1``, ``r + 2``), in scan shift, at the
+lane bit or at the clock gate's latch, and worked hold at FF through the new
+AND gate to about +80 ps. Its findings are design review rows E1 to E3: the
+interface still described release 1.2's idle lanes (serious; the interface now
+states the idle value, and the bench's check is written from it), the claim that
+the output arcs stay (minor; ``det_tap_pattern[9]`` gains an arc and the
+``det_tap_valid`` nets gain a load), and the claim about the capture cycle
+(minor; with the lane's valid at 0 the bank's gate stays closed in capture, so
+the idle value is defined from a main reset on).
+
+The ECO script
+--------------
+
+``flow/npe_top/eco1.tcl`` reads release 1.2's final database and, by name:
+
+#. finds each lane's ``station_valid[0]`` register, the bank's clock gate and
+   the 28 station registers, and the buffers that drive ``det_tap_pattern[9]``
+   and ``det_tap_valid[1]``;
+#. adds, for each lane, one BUFx4 on the D net of ``station_valid[0]``
+   (``arrive_valid`` with the reset), 28 AND2x2 in front of the station
+   registers' D pins, and one OR2x2 at the clock gate's enable that also takes
+   the lane's valid from the inverter on ``station_valid[0]``'s QN;
+#. moves the input of ``det_tap_pattern[9]``'s port buffer from its tie cell to
+   the net ahead of ``det_tap_valid[1]``'s port buffer (the tie cell stays, with
+   no load);
+#. locks every start cell, opens the router's incremental session, places the
+   new cells beside their registers, routes the changed nets and runs the
+   detailed router (``follow_edits``);
+#. checks hold at FF on every new path and would add a delay cell at each end
+   under the routed margin of 10 ps (none was needed: the worst new path has
+   +36.2 ps at FF on the flow's extraction);
+#. fills again and writes the final database, DEF and netlist; the GDS merge,
+   views and hand-off follow from the flow's own rules.
+
+From its report (run 29)::
+
+   start cells locked: 15361
+   lane 0: valid u_tapbus.g_lane\[0\].station_valid\[0\]$_DFF_P_, next valid net _08755_, valid net net2024
+   lane 1: valid u_tapbus.g_lane\[1\].station_valid\[0\]$_DFF_P_, next valid net _08759_, valid net net2025
+   lane bit: _15287_ A from _10598_ to net3392
+   cells added: 60
+   nets whose pins changed: 124
+   placement and routing of the edits: overflow 0.0 edges 0 violations 0 ...
+   routed, new paths, FF/min: worst 36.2 ps at u_tapbus.g_lane[0].g_station[0].u_station_reg.q[5]$_DFF_P_/D
+   hold cells added: 0
+
+The 124 nets are the 60 new ones and the 64 start nets whose pins changed (56
+old D nets, 2 enable nets, 2 next-valid nets, 2 valid nets, the tie net and
+``net3392``). The router redid no other net: the final DEF's wiring, compared
+net by net with release 1.2's, differs on those 124 nets alone, and the sign-off
+command's ``frozen`` check counts the same 124. The router's incremental session
+takes out every filler and decap cell of the die, so the script fills again; the
+``frozen`` check leaves fill out of its counts. The new cells stand in two
+bands, lane 0 at x 73.2 to 97.2 um and y 164.7 to 168.2 um, lane 1 at x 73.2 to
+96.8 um and y 168.8 to 172.3 um, in the channel west of the first tile column.
+
+.. image:: ../doc/images/npe_top_eco1_area.png
+   :alt: Both lanes' last stations with the added cells and their nets highlighted
+
+Run 28: the trial
+-----------------
+
+Run 28 ran the ECO (commit 8ec585d) on a copy of run 27's build. The ECO top's
+whole sign-off run passed every check but ``record``, which had no row yet for
+the new configuration. The project's Liberty check on the ECO top failed at one
+port::
+
+   miss: SS det_tap_pattern[9] late clock to output: 1108.7 ps in the model, 762.9 ps flat (+345.8)
+   miss: FF det_tap_pattern[9] late clock to output: 581.6 ps in the model, 446.6 ps flat (+135.0)
+   LIBERTY CHECK FAIL: 2 port figures beyond 10.0 ps at SS, FF
+
+In that version the lane bit's buffer hung on the net of the port
+``det_tap_valid[1]`` itself, and the timing model's writer read the path that
+runs from one output's net to another far too long. The script now takes the
+net ahead of ``det_tap_valid[1]``'s port buffer (commit 0a70ec2), and the check
+passed on the new layout; ``tools/README.rst`` records the finding. A run of the
+sign-off command's timing, frozen, equivalence, structure, routing, LVS and
+netlist-simulation checks on that layout then passed as well.
+
+Run 29: the first release run, stopped
+---------------------------------------
+
+Commit 0a70ec2 was cloned with an empty build folder and built by ``make
+signoff THREADS=8 SIGNOFF_ARGS=--record``. Release 1.2 came out as run 27's
+files: the final DEF, netlist and synthesized netlist of each level and the
+tile's GDS are byte for byte the same, and the top's GDS differs only in the
+dates of its library and structure headers (2,118 bytes), which the GDS merge
+of the top writes and the tile's leaves at zero. With those dates set to zero
+the two top GDS files have the same SHA-256 (``flow/gds_digest.py``; ``make
+release-1-2-digests`` now holds a build to ``runs/release_1_2.sha256`` and
+fails on the ECO's top). All three sign-off runs passed::
+
+   SIGNOFF PASS npe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS npe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS npe_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+   npe_top_eco1  frozen  ports 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes,
+                         clock_tree 0 changes, placement 0 changes
+                 figures cells_added 60, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 124
+   npe_top_eco1  goals   cells_added 60 (at most 150), cells_removed 0 (at most 0),
+                         cells_moved 0 (at most 0), nets_rerouted 124 (at most 191)
+   npe_top_eco1  equiv   70 of 70 outputs, 2280 of 2280 registers' next states proved equal to the synthesised netlist
+   npe_top_eco1  bench   12 runs BENCH PASS; gatesim: the synthesized and final netlists pass every run
+   npe_top_eco1  mutants all 26 of 30 caught; control 16 of 20 caught (as release 1.2's top)
+
+The project checks of release 1.2 passed, and flat timing of the ECO's top on
+its sign-off parasitics gave run 27's figures::
+
+   mode   corner     setup  crossing      hold  crossing  insertion      skew   flops
+   func   SS          38.7      87.8      38.9      80.5      507.3      86.3   57235
+   func   FF         296.9     516.6      12.1      32.5      346.8      78.8   57235
+   shift  SS        4252.7    9087.8      53.0     123.2      507.1      85.8   57235
+   shift  FF        4553.4    9516.6      16.3      46.7      344.6      73.6   57235
+
+The shares, the scan flush and the four-state reset run of the ECO's top passed
+too. The next check, the hand-off SDC, needed the ECO top's views, and the make
+that the project checks nest for each check began to build the whole top again
+from the patched netlist in the ECO's folder, towards a new clock balance and a
+clock stage that would have written over the ECO's final database. The
+options that were meant to hold that database (``-o``) reach the first
+sub-make only: make passes command-line variables down, but no ``-o``. The run
+was stopped there. In the ECO's folder the top's final database and clock
+balance now have rules of their own that keep them as given (``ECO_BUILD``),
+and a dry run of the ECO's project checks schedules only the views, the
+hand-off SDCs and the tables of the final layout (commit 1020a72). The ECO top's
+sign-off now runs beside release 1.2's project checks, which read none of its
+files (commit 7624a59).
+
+Before and after
+----------------
+
+Sign-off figures of release 1.2's top and the ECO's top, both of run 29:
+
+.. list-table:: Release 1.2 (run 27, the same in run 29) against the ECO's top (run 29)
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Release 1.2's top
+     - ECO's top
+   * - Setup at SS, top (sign-off)
+     - +62.0 ps
+     - +62.0 ps
+   * - Hold at FF, top (sign-off)
+     - +15.1 ps
+     - +15.1 ps
+   * - Flat setup at SS, flat hold at FF
+     - +38.7, +12.1 ps
+     - +38.7, +12.1 ps
+   * - Flat skew at SS and FF (func)
+     - 86.3 and 78.8 ps
+     - 86.3 and 78.8 ps
+   * - Flat insertion at SS and FF
+     - 507.3 and 346.8 ps
+     - 507.3 and 346.8 ps
+   * - ``det_tap_valid[0]``, output setup at SS
+     - +226.6 ps
+     - +198.9 ps
+   * - ``det_tap_valid[1]``, output setup at SS
+     - +251.2 ps
+     - +240.8 ps
+   * - ``det_tap_pattern[9]``, output setup at SS and hold at FF
+     - constant, no path
+     - +257.7 and +96.7 ps
+   * - ``det_tap_coef``, worst output setup at SS
+     - +255.8 ps
+     - +255.1 ps
+   * - ``det_tap_pattern``, worst output hold at FF
+     - +66.5 ps (bit 8)
+     - +66.6 ps (bit 8)
+   * - ``det_tap_valid``, worst output hold at FF
+     - +98.3 ps (bit 1)
+     - +101.8 ps (bit 1)
+   * - Power at TT (workload window), clock part
+     - 201.7 mW, 1.965 mW
+     - 201.7 mW, 1.965 mW
+   * - IR drop, VDD and VSS
+     - 1.752% and 1.357%
+     - 1.752% and 1.357%
+   * - Hold buffers, SLVT share
+     - 4.11%, 1.54%
+     - 4.10%, 1.53%
+   * - Placed cells (own), cell area
+     - 15,361, 1,903.8 um2
+     - 15,421, 1,909.1 um2
+   * - Synthesized cells
+     - 7,027
+     - 7,026 (the patched RTL)
+
+``det_tap_valid[0]`` lost 27.7 ps of output setup because the inverter on its
+register now also drives the OR gate at the lane's clock gate, about 20 um
+away; lane 1's inverter sits closer to its gate. The power moved by 0.02 mW:
+at two updates per cycle the lanes carry an update in most cycles, so the
+zeros change little in the workload.
+
+A metal-only version
+--------------------
+
+Release 1.2 has no spare cells, so this ECO placed new ones in free sites. A
+metal-only version would have needed, already placed in each lane's band
+beside its last station (x 73 to 98 um, y 164.7 to 168.2 um for lane 0 and
+168.8 to 172.3 um for lane 1), 28 two-input AND gates, one buffer strong enough
+for 28 loads and one two-input OR gate, 60 spare cells in all, with their
+inputs tied. The lane bit needs no cell, only new metal to its buffer's input.
+
+What failed or went unchecked
+-----------------------------
+
+- Run 29 was stopped in the ECO top's project checks (above); release 1.3 is
+  made only by a release run that passes whole.
+- The bench's new check starts where the bench's checks start, at the end of
+  the start reset, so cycles ``q + 2`` to ``r - 1`` of the start reset are not
+  checked; those of every later reset are.
+- The ECO script's hold repair (a delay cell at any new end under 10 ps at FF)
+  was not needed, so it has not run.
+- Mutation testing drew no mutant in the new code of the tap bus: the survivors
+  are release 1.2's, and the new check was seen to fail only on release 1.2's
+  RTL and in a copy whose idle value was X.
+- SRAM power stays an estimate, as in release 1.2.
