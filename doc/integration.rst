@@ -23,6 +23,17 @@ layouts of run 27 replace those of release 1.1 (run 22), so every figure below
 comes from run 27 and names it. Figures that rest on the SRAM models, which have
 a typical view only, are estimates.
 
+Release 1.3 will change one behaviour of the ``det_tap`` outputs (ECO 1 in
+the specification): a lane's ``det_tap_pattern`` and ``det_tap_coef`` will read
+0 in every cycle in which its ``det_tap_valid`` is 0, from cycle ``q + 2`` of a
+main reset on, and ``det_tap_pattern[9]`` will follow ``det_tap_valid[1]``
+instead of staying at 1, with a clock-to-output arc of its own in the views.
+The pins, outline, clock tree and placement stay release 1.2's. In run 29 the
+ECO's sign-off moved the worst ``det_tap`` output setup at SS from +226.6 to +198.9 ps
+(``det_tap_valid[0]``), while its setup, hold, clock, power and IR figures
+stayed those below. Until release 1.3 is made, the views and figures below are
+release 1.2's.
+
 Hand-off views
 ==============
 
