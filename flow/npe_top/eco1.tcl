@@ -56,6 +56,17 @@ proc reconnect {inst pin net} {
   lappend ::touched_nets [$net getName]
 }
 
+# wiring of every net at the start, to find the nets that the router redid
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return none }
+  list [$wire length] [$wire getLength]
+}
+set start_wiring [dict create]
+foreach net [$block getNets] {
+  dict set start_wiring [$net getName] [wire_signature $net]
+}
+
 # start cells are locked, fill aside, which the new cells may displace
 set locked {}
 foreach inst [$block getInsts] {
@@ -250,6 +261,18 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+
+# nets whose wiring changed although their pins did not
+set redone {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $start_wiring $name] || $name in $touched_nets} continue
+  if {[wire_signature $net] ne [dict get $start_wiring $name]} { lappend redone $name }
+}
+puts $report "nets that the router redid beyond those whose pins changed: [llength $redone]"
+foreach name $redone {
+  puts $report "  $name: rerouted by the detailed router beside the edits, with its pins unchanged"
+}
 
 foreach corner {SS FF} {
   puts $report [slack_summary $corner]
