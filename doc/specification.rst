@@ -1076,11 +1076,12 @@ internal paths with room in both directions (run 27: +256.5 ps of setup at SS
 and +23.8 ps of hold at FF into the station's D pins), and its delay only adds
 to hold. The cost is one more clock edge on the bank after each update.
 
-The top's Liberty changes in three arcs. ``det_tap_pattern[9]``, a constant in
-release 1.2 with no arc, now has a clock-to-output arc through the port buffer
-of ``det_tap_valid[1]`` and its own buffer, and both ``det_tap_valid`` nets
-carry one more input (the OR gate, and for lane 1 the buffer of bit 9). An
-integrator times the detector against the ECO top's views, not release 1.2's.
+The top's Liberty changes at three outputs. ``det_tap_pattern[9]``, a constant
+in release 1.2 with no arc, now has a clock-to-output arc through its own port
+buffer, which takes the net ahead of ``det_tap_valid[1]``'s port buffer, and
+each lane's valid register now also drives the OR gate at its bank's clock
+gate, which slows ``det_tap_valid``. An integrator times the detector against
+the ECO top's views, not release 1.2's.
 
 Scan is unchanged. No flop is added, the chains keep their order, and the
 bank's clock gate passes every edge while ``scan_en`` is 1, as before. The new
@@ -1102,10 +1103,13 @@ The ECO script reads release 1.2's final database and changes it in this order:
    second input is the D net of the lane's ``station_valid[0]`` register
    (``arrive_valid`` and the synchronized reset) through one new buffer, and an
    OR gate at the bank's clock-gate enable that also takes the lane's valid.
-   The buffer of ``det_tap_pattern[9]`` takes ``det_tap_valid[1]`` in place of
-   its tie cell, which stays in place without a load.
-#. It takes the fill out of a window around each lane's station, places the
-   new cells in free sites there with every other cell locked, and fills again.
+   The port buffer of ``det_tap_pattern[9]`` takes the net ahead of
+   ``det_tap_valid[1]``'s port buffer in place of its tie cell, which stays in
+   place without a load. A path from one port's net to another's would make
+   the timing model read that arc far too long.
+#. It places the new cells in free sites beside their registers with every
+   other cell locked, after the router's incremental session has taken out the
+   fill, and fills again.
 #. It routes the nets whose pins changed, after deleting their old wires, with
    the router's incremental mode, and lists every other net that the router
    had to redo, with the reason.

@@ -71,8 +71,9 @@ The ECO script
 #. checks hold at FF on every new path and would add a delay cell at each end
    under the routed margin of 10 ps (none was needed: the worst new path has
    +36.2 ps at FF on the flow's extraction);
-#. fills again and writes the final database, DEF and netlist; the GDS merge,
-   views and hand-off follow from the flow's own rules.
+#. fills again, lists every net whose wiring changed although its pins did
+   not (added after run 29), and writes the final database, DEF and
+   netlist; the GDS merge, views and hand-off follow from the flow's own rules.
 
 From its report (run 29)::
 
@@ -89,8 +90,10 @@ From its report (run 29)::
 The 124 nets are the 60 new ones and the 64 start nets whose pins changed (56
 old D nets, 2 enable nets, 2 next-valid nets, 2 valid nets, the tie net and
 ``net3392``). The router redid no other net: the final DEF's wiring, compared
-net by net with release 1.2's, differs on those 124 nets alone, and the sign-off
-command's ``frozen`` check counts the same 124. The router's incremental session
+net by net with release 1.2's, differs on those 124 nets alone, the sign-off
+command's ``frozen`` check counts the same 124, and the script's own list, run
+on the same layout, reads ``nets that the router redid beyond those whose pins
+changed: 0``. The router's incremental session
 takes out every filler and decap cell of the die, so the script fills again; the
 ``frozen`` check leaves fill out of its counts. The new cells stand in two
 bands, lane 0 at x 73.2 to 97.2 um and y 164.7 to 168.2 um, lane 1 at x 73.2 to
@@ -167,6 +170,35 @@ and a dry run of the ECO's project checks schedules only the views, the
 hand-off SDCs and the tables of the final layout (commit 1020a72). The ECO top's
 sign-off now runs beside release 1.2's project checks, which read none of its
 files (commit 7624a59).
+
+After the fix
+-------------
+
+The fixed rules were first run on a copy of run 27's build with the ECO made
+again there (commit 7624a59): ``make eco1``, the project checks of the ECO's
+top through its sub-make (``ECO_BUILD``), with run 27's tile sign-off and a
+parasitics-only sign-off run of the ECO's top as their inputs, then ``make
+handoff-eco1 eco1-lef-pins eco1-lef-pins-bad release-1-2-digests
+release-1-2-digests-bad``. No stage of the top ran again, every check passed
+and every bad input failed::
+
+   FLAT TIMING PASS: routed layouts, extracted parasitics, propagated clocks; setup 38.7 (crossing 87.8), hold 12.1 (crossing 32.5), insertion 507.3, skew 86.3 ps
+   SHARES PASS: npe_top build/eco1/npe_top/final.def, SLVT 1.53% (at most 35%), hold buffers 4.10% (under 8%)
+   SCAN FLUSH PASS: npe_top, 52 chains of 225 to 1150 flops, tiles as chain models of their traced lengths, 0 failed
+   RESET X PASS: 400 cycles after the resets, every control output known
+   HANDOFF SDC PASS: npe_top_ss.func.sdc, 340 port slacks, at most 0.00 ps from the sign-off SDC's (limit 1.0); det_ and ring ports: setup 63.5 ps, hold 77.0 ps
+   HANDOFF SDC PASS: npe_top_ff.func.sdc, 340 port slacks, at most 0.00 ps from the sign-off SDC's (limit 1.0); det_ and ring ports: setup 308.3 ps, hold 22.9 ps
+   LIBERTY CHECK PASS: 0 port figures beyond 10.0 ps at SS, FF
+   CLOCK BALANCE REPEAT PASS: within 2.0 ps of the foretold skew, and a second pass gains at most 2.0 ps
+   project checks passed
+   == npe_top hand-off in build/handoff/eco1: 24 files
+   LEF PINS PASS: 228 pins of npe_top compared, 0 differ
+   DIGESTS PASS: 8 files of build against runs/release_1_2.sha256, 0 differ
+   DIGESTS FAIL: 8 files of build/eco1 against runs/release_1_2.sha256, 4 differ
+   digest check fails on a bad input, as it must
+
+These are not the release's figures: the sign-off runs behind them were not
+whole, and the build was not a clean checkout.
 
 Before and after
 ----------------
