@@ -13,7 +13,9 @@ release 1.2 to run 27's files. The RTL change and the one added bench check are
 patches in ``eco/eco1`` that the build applies to copies, the layout change is
 ``flow/npe_top/eco1.tcl`` on release 1.2's final database, and the ECO top has
 its own sign-off configuration, ``signoff/npe_top_eco1.toml``. Run 28 was the
-trial on a copy of run 27's build, and run 29 is the release run.
+trial on a copy of run 27's build, run 29 the first release run, stopped on a
+fault of the build rules, and run 30 a second release run that the session's
+end cut short.
 
 The change and where the zeros are made
 ---------------------------------------
@@ -277,11 +279,32 @@ beside its last station (x 73 to 98 um, y 164.7 to 168.2 um for lane 0 and
 for 28 loads and one two-input OR gate, 60 spare cells in all, with their
 inputs tied. The lane bit needs no cell, only new metal to its buffer's input.
 
+Run 30: the second release run, cut short
+-----------------------------------------
+
+Commit 7624a59 was cloned with an empty build folder and started with the
+release script (``make signoff THREADS=8 SIGNOFF_ARGS=--record``, ``make
+handoff``, then the release bars of the tile and the ECO's top) at 09:47 UTC.
+It rebuilt release 1.2, made the ECO, and gave::
+
+   SIGNOFF PASS npe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS npe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS npe_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with release 1.2's project checks passing beside the ECO top's sign-off. A
+release run takes about three hours (five whole sign-off runs and the project
+checks of two tops), and the session had to land before the rest could run:
+the ECO top's project checks, the pin, bench and digest checks, the hand-off and
+the release bars. The session's stop ended it, so release 1.3 is not made and
+this record gives no hand-off checksums. The next release run starts from a
+clean checkout of the last commit with the same commands.
+
 What failed or went unchecked
 -----------------------------
 
-- Run 29 was stopped in the ECO top's project checks (above); release 1.3 is
-  made only by a release run that passes whole.
+- Run 29 was stopped in the ECO top's project checks (above), and run 30 was
+  cut short by the session's end; release 1.3 is made only by a release run
+  that passes whole, so release 1.2 stays current.
 - The bench's new check starts where the bench's checks start, at the end of
   the start reset, so cycles ``q + 2`` to ``r - 1`` of the start reset are not
   checked; those of every later reset are.

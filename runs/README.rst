@@ -372,6 +372,16 @@ runs of the routed levels (so are 09, 10, 17, 19 and the release runs 20, 22 and
      - routing and DRC checks pass
      - 15,421 own
      - die 540.0 x 337.5 um, IR drop 1.75%
+   * - 30
+     - all three
+     - f9c17bd (RTL) with ECO 1's patch for the ECO top, 7624a59
+     - second release 1.3 run, from a clean checkout, ended unfinished by the session's stop: tile, release 1.2's top and ECO top each SIGNOFF PASS (27, 29 and 30 passed), release 1.2's project checks pass; the ECO top's project checks, the hand-off and the release bars did not run
+     - +62.0 (top and ECO top)
+     - 0
+     - +15.1 ps at FF
+     - routing and DRC checks pass
+     - 15,421 own (ECO top)
+     - die 540.0 x 337.5 um, IR drop 1.75%
 
 Records
 =======
@@ -386,7 +396,7 @@ Records
 * ``08_release.rst``: the timing views on sign-off's parasitics, and the release run of 1.0 with its verdicts and hand-off checksums (run 20), and a second pass of the top's trunk trim (run 21).
 * ``09_release_1_1.rst``: the tile's own testbench, and the release run of 1.1 with both levels signed off, its figures against release 1.0 and the hand-off checksums (run 22).
 * ``10_release_1_2.rst``: the clock budget of release 1.1, the attempts on a clock with margin, the review of the new clock plan, and the release run of 1.2 with its figures against release 1.1 and the hand-off checksums (runs 23 to 27).
-* ``11_release_1_3.rst``: ECO 1 (a quiet tap bus) on release 1.2's routed top, its review, the ECO script's steps and figures, the trial, and the first release run of 1.3, stopped (runs 28 and 29).
+* ``11_release_1_3.rst``: ECO 1 (a quiet tap bus) on release 1.2's routed top, its review, the ECO script's steps and figures, the trial, the first release run of 1.3, stopped, the fix, and a second release run that the session's end cut short (runs 28 to 30).
 
 Flat timing of both levels
 ==========================
