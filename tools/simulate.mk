@@ -74,9 +74,12 @@ RESET_X_DIR := $(BUILD)/reset_x
 RESET_X_SOURCES = $(call design_files,npe_top) rtl/models/fakeram_256x64.sv rtl/models/fakeram7_64x256.sv \
   tests/reset_x_tb.sv
 
+# plusargs of the reset run: the ECO's build adds +tap_idle_zero (release 1.3's idle value)
+RESET_X_ARGS ?=
+
 # $(call reset_x_run,SOURCES,LOG)
 define reset_x_run
-$(POPPY) sim $(1) $(BENCH_CELLS) --top reset_x_tb --timescale 1ns/1ps --seed $(BENCH_SEED) > $(2) 2>&1
+$(POPPY) sim $(1) $(BENCH_CELLS) --top reset_x_tb --timescale 1ns/1ps --seed $(BENCH_SEED) $(RESET_X_ARGS) > $(2) 2>&1
 endef
 
 .PHONY: reset-x reset-x-bad
@@ -85,7 +88,7 @@ reset-x:
 	@mkdir -p $(RESET_X_DIR)
 	@echo "== reset from an unknown start (Poppy)"
 	@$(call reset_x_run,$(RESET_X_SOURCES),$(RESET_X_DIR)/reset_x.log); code=$$?; \
-	grep -h "^unknown before\|^resets released\|^RESET X" $(RESET_X_DIR)/reset_x.log; \
+	grep -h "^unknown before\|^resets released\|^tap lanes idle\|tap fields not 0\|^RESET X" $(RESET_X_DIR)/reset_x.log | cut -c1-240; \
 	if [ $$code -eq 0 ] && tail -n 5 $(RESET_X_DIR)/reset_x.log | grep -q "^RESET X PASS"; then :; \
 	else echo "RESET X FAIL: see $(RESET_X_DIR)/reset_x.log"; exit 1; fi
 
@@ -101,6 +104,23 @@ reset-x-bad:
 	@if $(call reset_x_run,$(patsubst $(RESET_X_TAPBUS),$(RESET_X_DIR)/bad/npe_tapbus.sv,$(RESET_X_SOURCES)),$(RESET_X_DIR)/bad.log); \
 	then echo "the reset run passed a tap bus without reset"; exit 1; \
 	else grep -h "^RESET X\|control output unknown" $(RESET_X_DIR)/bad.log; echo "the reset run fails on a bad input, as it must"; fi
+
+# With +tap_idle_zero, the same run on a copy of the tap bus whose lane bit ignores the lane's
+# valid, which must fail on the idle value.
+.PHONY: reset-x-idle-bad
+reset-x-idle-bad:
+	@mkdir -p $(RESET_X_DIR)/idle_bad
+	@sed -e "s/{1'(lane) \& station_valid\[0\],/{1'(lane),/" \
+	  $(RESET_X_TAPBUS) > $(RESET_X_DIR)/idle_bad/npe_tapbus.sv
+	@! cmp -s $(RESET_X_TAPBUS) $(RESET_X_DIR)/idle_bad/npe_tapbus.sv || (echo "the bad copy did not change"; exit 1)
+	@case "$(RESET_X_ARGS)" in *+tap_idle_zero*) ;; *) echo "the idle value is not checked: RESET_X_ARGS lacks +tap_idle_zero"; exit 1;; esac
+	@echo "== reset from an unknown start, lane bit without the lane's valid (Poppy)"
+	@if $(call reset_x_run,$(patsubst $(RESET_X_TAPBUS),$(RESET_X_DIR)/idle_bad/npe_tapbus.sv,$(RESET_X_SOURCES)),$(RESET_X_DIR)/idle_bad.log); \
+	  tail -n 5 $(RESET_X_DIR)/idle_bad.log | grep -q "^RESET X PASS"; \
+	then echo "the reset run passed a lane bit without the lane's valid"; exit 1; \
+	elif grep -q "tap fields not 0" $(RESET_X_DIR)/idle_bad.log; \
+	then grep -h "^RESET X\|tap fields not 0" $(RESET_X_DIR)/idle_bad.log | cut -c1-240; echo "the reset run fails on a bad input, as it must"; \
+	else tail -n 20 $(RESET_X_DIR)/idle_bad.log; echo "the reset run failed, but not on the idle value"; exit 1; fi
 
 # The tile's own testbench, with npe_tile alone as its design
 #   make bench-tile            every run in Poppy
