@@ -155,6 +155,10 @@ TOP_STAGE = $(call level_stage,npe_top)
 PROJECT_CHECKS := flat-timing shares scan-flush-tile scan-flush-top reset-x handoff-sdc liberty-check clock-balance-repeat
 BAD_INPUT_CHECKS := flat-timing-bad shares-bad scan-flush-bad reset-x-bad handoff-sdc-bad liberty-check-bad \
   clock-balance-repeat-bad
+# The ECO's build checks release 1.3's idle value in the reset run, and fails a copy without it.
+ifdef ECO_BUILD
+BAD_INPUT_CHECKS += reset-x-idle-bad
+endif
 
 # flat timing: the sign-off runs' netlists and parasitics after routing, estimated ones before
 FLAT_STAGE = $(if $(wildcard $(TOP)/final.def),routed,placed)
@@ -320,7 +324,7 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
 # the landing checks
-ci: model-test signoff-ci-tile signoff-ci-top signoff-ci-eco1 eco1-bench-bad ci-flow equiv-tile floorplan-check-tile early-tile \
+ci: model-test signoff-ci-tile signoff-ci-top signoff-ci-eco1 eco1-bench-bad eco1-reset-x ci-flow equiv-tile floorplan-check-tile early-tile \
   early-top
 
 .PHONY: floorplan-check-tile floorplan-check-top signoff-ci-tile signoff-ci-top model-test early-tile early-top ci
@@ -354,7 +358,8 @@ pictures: doc/images/npe_top_placed.png doc/images/npe_tile_placed.png doc/image
 # stands for its own; command-line variables reach the nested makes of the checks, where -o
 # options would not.
 ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1) ECO_BUILD=1 DESIGN_JSON_npe_top=$(ECO1_DESIGN) \
-  SIGNOFF_TILE_DIR=$(BUILD)/signoff/npe_tile SIGNOFF_TOP_DIR=$(BUILD)/signoff/npe_top_eco1
+  SIGNOFF_TILE_DIR=$(BUILD)/signoff/npe_tile SIGNOFF_TOP_DIR=$(BUILD)/signoff/npe_top_eco1 \
+  RESET_X_ARGS=+tap_idle_zero
 
 $(ECO1)/sources.ok: eco/eco1/rtl.patch eco/eco1/bench.patch $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv)
 	@rm -rf $(ECO1)/rtl $(ECO1)/tb && mkdir -p $(ECO1)
@@ -389,6 +394,12 @@ eco1-lef-pins-bad: eco1-views
 	elif grep -q "miss: det_tap_valid\[1\]" $(ECO1)/lef_pins_bad/check.log; \
 	then grep -h "miss:\|^LEF PINS" $(ECO1)/lef_pins_bad/check.log; echo "pin check fails on a bad input, as it must"; \
 	else cat $(ECO1)/lef_pins_bad/check.log; echo "pin check failed, but not on the moved pin"; exit 1; fi
+
+# The four-state reset run of the ECO's RTL with release 1.3's idle value, and its bad input.
+eco1-reset-x: $(ECO1)/sources.ok
+	@$(ECO1_MAKE) reset-x reset-x-idle-bad
+
+.PHONY: eco1-reset-x
 
 # The patched bench on release 1.2's RTL must fail on its new check.
 ECO1_BENCH_BAD := $(ECO1)/bench_on_release_1_2

@@ -1,4 +1,6 @@
-// Both resets at their minimum length from an unknown start: no control output may stay unknown
+// Both resets at their minimum length from an unknown start: no control output may stay unknown.
+// With +tap_idle_zero (release 1.3's idle value, the specification's ECO 1), every field of a tap
+// lane whose valid is not 1 must also be a known 0, from cycle q + 2 of the main reset on.
 module reset_x_tb;
 
   import npe_pkg::*;
@@ -53,6 +55,39 @@ module reset_x_tb;
     return found;
   endfunction
 
+  // idle value of the tap lanes, from cycle q + 2 on (the third falling edge), the reset included
+  bit tap_idle_zero = 1'b0;
+  bit watching = 1'b1;
+  int idle_checked = 0;
+  int idle_bad = 0;
+  string idle_first = "";
+
+  function automatic string idle_fields();
+    string found = "";
+    for (int l = 0; l < 2; l++) begin
+      if (det_tap_valid[l] !== 1'b1
+          && (det_tap_pattern[5*l+:5] !== '0 || det_tap_coef[l*ORDER*TAP_W+:ORDER*TAP_W] !== '0))
+        found = {found, $sformatf(" lane %0d valid %b pattern %b coef %h", l, det_tap_valid[l],
+                                  det_tap_pattern[5*l+:5], det_tap_coef[l*ORDER*TAP_W+:ORDER*TAP_W])};
+    end
+    return found;
+  endfunction
+
+  initial begin
+    tap_idle_zero = $test$plusargs("tap_idle_zero");
+    if (tap_idle_zero) begin
+      repeat (2) @(negedge clk);
+      while (watching) begin
+        @(negedge clk);
+        idle_checked++;
+        if (idle_fields() != "") begin
+          idle_bad++;
+          if (idle_first == "") idle_first = $sformatf("at %0t ps:%s", $time, idle_fields());
+        end
+      end
+    end
+  end
+
   // Both resets last exactly three ring clock periods (60 main clock cycles) and end together,
   // between edges of both clocks.
   int ring_edges = 0;
@@ -82,11 +117,21 @@ module reset_x_tb;
       end
     end
 
-    if (unknown) begin
-      $error("control output unknown in %0d of %0d cycles after the resets, first %s", unknown, checked, first);
-      $display("RESET X FAIL: %0d of %0d cycles with an unknown control output", unknown, checked);
+    watching = 1'b0;
+    if (tap_idle_zero) begin
+      if (idle_checked == 0) $fatal(1, "the idle value of the tap lanes was never checked");
+      if (idle_bad) $error("tap fields not 0 with their valid not 1 in %0d of %0d cycles from q + 2, first %s",
+                           idle_bad, idle_checked, idle_first);
+      else $display("tap lanes idle at 0 in all %0d cycles from q + 2", idle_checked);
+    end
+    if (unknown || idle_bad) begin
+      if (unknown)
+        $error("control output unknown in %0d of %0d cycles after the resets, first %s", unknown, checked, first);
+      $display("RESET X FAIL: %0d of %0d cycles with an unknown control output, %0d with an idle tap field not 0",
+               unknown, checked, idle_bad);
     end else begin
-      $display("RESET X PASS: %0d cycles after the resets, every control output known", checked);
+      $display("RESET X PASS: %0d cycles after the resets, every control output known%s", checked,
+               tap_idle_zero ? ", idle tap fields 0 from q + 2" : "");
     end
     $finish;
   end
