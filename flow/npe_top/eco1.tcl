@@ -240,9 +240,14 @@ foreach end $new_ends {
   if {$slack >= $routed_hold_margin} continue
   incr hold_count
   set net_name eco1_hold_net$hold_count
-  insert_buffer -load_pins [end_object $end] -buffer_cell $hold_cell -buffer_name eco1_hold$hold_count -net_name $net_name
-  lappend new_cells [$block findInst eco1_hold$hold_count]
-  puts $report [format "hold: %s at %.1f ps gets eco1_hold%d" $end $slack $hold_count]
+  set hold_buffer [insert_buffer -load_pins [end_object $end] -buffer_cell $hold_cell \
+    -buffer_name eco1_hold$hold_count -net_name $net_name]
+  # The command may number the name that it is given: take the cell by the name it returns.
+  set hold_name [get_full_name $hold_buffer]
+  set hold_inst [$block findInst $hold_name]
+  if {$hold_inst eq "NULL"} { error "eco1: hold cell $hold_name is not in the database" }
+  lappend new_cells $hold_inst
+  puts $report [format "hold: %s at %.1f ps gets %s" $end $slack $hold_name]
 }
 if {$hold_count} {
   set result [route_layout_edits]
