@@ -1166,7 +1166,11 @@ same-pattern vector issued exactly 16 cycles after the last one reads its rows
 through the bypass, that no feeder bank sees two requests in one cycle and that
 every ``stat_idle`` is 1 at the load point of a head switch.
 A four-state simulation checks that no control output is unknown after each
-reset at its minimum length from an unknown start.
+reset at its minimum length from an unknown start. On the ECO top's RTL
+(release 1.3) the same run also checks the idle value: every field of a tap
+lane whose valid is not 1 is a known 0 from cycle ``q + 2`` of the reset on,
+the reset cycles included, which the bench's own check cannot see in the reset
+that starts each run.
 
 Differences from the architecture plan
 ======================================
