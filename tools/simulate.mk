@@ -122,6 +122,42 @@ reset-x-idle-bad:
 	then grep -h "^RESET X\|tap fields not 0" $(RESET_X_DIR)/idle_bad.log | cut -c1-240; echo "the reset run fails on a bad input, as it must"; \
 	else tail -n 20 $(RESET_X_DIR)/idle_bad.log; echo "the reset run failed, but not on the idle value"; exit 1; fi
 
+# The tap bus alone with random updates and resets, on the ECO's RTL: release 1.3's idle value
+# in every cycle from the first edge in reset on
+TAPBUS_IDLE_DIR := $(BUILD)/tapbus_idle
+TAPBUS_IDLE_SOURCES = $(filter %/npe_pkg.sv %/npe_clock_gate.sv %/npe_pipe_reg.sv %/npe_tapbus.sv,$(call design_files,npe_top)) \
+  tests/tapbus_idle_tb.sv
+TAPBUS_IDLE_TAPBUS = $(filter %/npe_tapbus.sv,$(TAPBUS_IDLE_SOURCES))
+
+# $(call tapbus_idle_run,SOURCES,LOG)
+define tapbus_idle_run
+$(POPPY) sim $(1) $(BENCH_CELLS) --top tapbus_idle_tb --timescale 1ns/1ps --seed $(BENCH_SEED) > $(2) 2>&1
+endef
+
+.PHONY: tapbus-idle tapbus-idle-bad
+
+tapbus-idle:
+	@mkdir -p $(TAPBUS_IDLE_DIR)
+	@echo "== tap bus idle value under random updates and resets (Poppy)"
+	@$(call tapbus_idle_run,$(TAPBUS_IDLE_SOURCES),$(TAPBUS_IDLE_DIR)/tapbus_idle.log); code=$$?; \
+	grep -h "cycles, .* updates\|tap fields not 0\|^TAPBUS IDLE\|only .* resets" $(TAPBUS_IDLE_DIR)/tapbus_idle.log | cut -c1-240; \
+	if [ $$code -eq 0 ] && tail -n 5 $(TAPBUS_IDLE_DIR)/tapbus_idle.log | grep -q "^TAPBUS IDLE PASS"; then :; \
+	else echo "TAPBUS IDLE FAIL: see $(TAPBUS_IDLE_DIR)/tapbus_idle.log"; exit 1; fi
+
+# The same run on a copy whose last station has no clear of its own, which must fail.
+tapbus-idle-bad:
+	@mkdir -p $(TAPBUS_IDLE_DIR)/bad
+	@sed -e "s/npe_pipe_reg #(.WIDTH(DATA_W), .CLEAR(1'b1)) u_station_reg/npe_pipe_reg #(.WIDTH(DATA_W), .CLEAR(column != 0)) u_station_reg/" \
+	  $(TAPBUS_IDLE_TAPBUS) > $(TAPBUS_IDLE_DIR)/bad/npe_tapbus.sv
+	@! cmp -s $(TAPBUS_IDLE_TAPBUS) $(TAPBUS_IDLE_DIR)/bad/npe_tapbus.sv || (echo "the bad copy did not change"; exit 1)
+	@echo "== tap bus idle value, last station without its clear (Poppy)"
+	@if $(call tapbus_idle_run,$(patsubst $(TAPBUS_IDLE_TAPBUS),$(TAPBUS_IDLE_DIR)/bad/npe_tapbus.sv,$(TAPBUS_IDLE_SOURCES)),$(TAPBUS_IDLE_DIR)/bad.log); \
+	  tail -n 5 $(TAPBUS_IDLE_DIR)/bad.log | grep -q "^TAPBUS IDLE PASS"; \
+	then echo "the tap bus run passed a last station without its clear"; exit 1; \
+	elif grep -q "tap fields not 0" $(TAPBUS_IDLE_DIR)/bad.log; \
+	then grep -h "^TAPBUS IDLE\|tap fields not 0" $(TAPBUS_IDLE_DIR)/bad.log | cut -c1-240; echo "the tap bus run fails on a bad input, as it must"; \
+	else tail -n 20 $(TAPBUS_IDLE_DIR)/bad.log; echo "the tap bus run failed, but not on the idle value"; exit 1; fi
+
 # The tile's own testbench, with npe_tile alone as its design
 #   make bench-tile            every run in Poppy
 #   make bench-tile-verilator  every run in Verilator, as sign-off builds it
