@@ -155,9 +155,11 @@ TOP_STAGE = $(call level_stage,npe_top)
 PROJECT_CHECKS := flat-timing shares scan-flush-tile scan-flush-top reset-x handoff-sdc liberty-check clock-balance-repeat
 BAD_INPUT_CHECKS := flat-timing-bad shares-bad scan-flush-bad reset-x-bad handoff-sdc-bad liberty-check-bad \
   clock-balance-repeat-bad
-# The ECO's build checks release 1.3's idle value in the reset run, and fails a copy without it.
+# The ECO's build checks release 1.3's idle value in the reset run and in a run of the tap bus
+# alone under random updates and resets, and fails a bad copy in each.
 ifdef ECO_BUILD
-BAD_INPUT_CHECKS += reset-x-idle-bad
+PROJECT_CHECKS += tapbus-idle
+BAD_INPUT_CHECKS += reset-x-idle-bad tapbus-idle-bad
 endif
 
 # flat timing: the sign-off runs' netlists and parasitics after routing, estimated ones before
@@ -324,7 +326,7 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
 # the landing checks
-ci: model-test signoff-ci-tile signoff-ci-top signoff-ci-eco1 eco1-bench-bad eco1-reset-x ci-flow equiv-tile floorplan-check-tile early-tile \
+ci: model-test signoff-ci-tile signoff-ci-top signoff-ci-eco1 eco1-bench-bad eco1-reset-x eco1-tapbus-idle ci-flow equiv-tile floorplan-check-tile early-tile \
   early-top
 
 .PHONY: floorplan-check-tile floorplan-check-top signoff-ci-tile signoff-ci-top model-test early-tile early-top ci
@@ -399,7 +401,11 @@ eco1-lef-pins-bad: eco1-views
 eco1-reset-x: $(ECO1)/sources.ok
 	@$(ECO1_MAKE) reset-x reset-x-idle-bad
 
-.PHONY: eco1-reset-x
+# The tap bus of the ECO's RTL alone, under random updates and resets, and its bad input.
+eco1-tapbus-idle: $(ECO1)/sources.ok
+	@$(ECO1_MAKE) tapbus-idle tapbus-idle-bad
+
+.PHONY: eco1-reset-x eco1-tapbus-idle
 
 # The patched bench on release 1.2's RTL must fail on its new check.
 ECO1_BENCH_BAD := $(ECO1)/bench_on_release_1_2
