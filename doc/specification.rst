@@ -1170,7 +1170,11 @@ reset at its minimum length from an unknown start. On the ECO top's RTL
 (release 1.3) the same run also checks the idle value: every field of a tap
 lane whose valid is not 1 is a known 0 from cycle ``q + 2`` of the reset on,
 the reset cycles included, which the bench's own check cannot see in the reset
-that starts each run.
+that starts each run. A run of the tap bus alone drives random updates and
+random resets of 1 to 6 cycles and checks the same value in every cycle from
+the first edge in reset on; it counts the resets whose first edge finds an
+update arriving at a lane's last station, the case that the last station's own
+clear decides, and fails if fewer than 50 of them occur.
 
 Differences from the architecture plan
 ======================================
