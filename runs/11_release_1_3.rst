@@ -299,6 +299,85 @@ the release bars. The session's stop ended it, so release 1.3 is not made and
 this record gives no hand-off checksums. The next release run starts from a
 clean checkout of the last commit with the same commands.
 
+Probes before run 31
+--------------------
+
+Three thin spots of the earlier runs were probed in scratch folders on the copy
+of run 27's build with the ECO made in it (sources of commit 5c6e786), and each
+led to a change that run 31 carries.
+
+**Mutants of the new tap-bus code.** The sign-off command's mutation drew no
+mutant in the ECO's new lines, so seven were made by hand in the patched tap bus
+and run through the patched bench: the workload run, built with Verilator, and
+the rst_both run (random start) in the four-state simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Mutant
+     - Change
+     - Result
+   * - m1
+     - the last bank's enable without ``station_valid[0]``
+     - killed: ``tap fields not 0`` at r + 380 (workload), r + 556 (rst_both)
+   * - m2
+     - the last station's D without the zeros
+     - killed at r + 386 and r + 562
+   * - m3
+     - lane bit without the lane's valid
+     - killed at r + 0 in both runs
+   * - m4
+     - lane bit with ``arrive_valid[0]`` in place of ``station_valid[0]``
+     - killed at r + 382 and r + 554
+   * - m5
+     - zeros in the coefficient bits only
+     - killed at r + 386 and r + 562
+   * - m6
+     - zeros in all but the top data bit
+     - killed at r + 386 and r + 562
+   * - m7
+     - the last station's bank without its own reset clear
+     - survived workload, rst_main, rst_ring, rst_both and streams, and the
+       four-state reset run below
+
+m7 differs from the design only when a reset's first edge finds an update
+arriving at a lane's last station: the bank's gate is open in reset, so it
+loads that update while its valid clears, and the lane shows the update's
+fields with its valid at 0 in cycle ``q + 2``, against the specification. No
+bench run resets the block at that moment. A run of the tap bus alone now
+drives random updates and 484 random resets of 1 to 6 cycles, of which 369
+find an update arriving at a last station, and checks the idle value in every
+cycle from the first edge in reset (``tests/tapbus_idle_tb.sv``, ``make
+eco1-tapbus-idle``, commit 4e0f757). It passes on the ECO's RTL (20,002 cycles)
+and kills all seven: m7 in 685 cycles (the first at cycle 1, from the unknown
+start; the first reset lasts four cycles, so at least 681 come from the later
+resets), m1 to m6 in 4,202 to 10,728 cycles, and release 1.2's tap bus in
+14,538. Its bad input in make is m7.
+
+**The start reset.** The bench's new check starts where the bench's checks
+start, at the end of the start reset. The four-state reset run now also checks,
+on the ECO's RTL (``+tap_idle_zero``), that every field of a lane whose valid is
+not 1 is a known 0 from cycle ``q + 2`` of the reset on (commit 24394d6): 457
+cycles pass on the ECO's RTL, and all 457 fail on release 1.2's RTL and on a
+lane bit without its valid, which is the check's bad input in make.
+
+**The ECO's hold repair.** The branch that adds a delay cell at a new end under
+the routed hold margin had never run. With the margin raised from 10 to 120 ps
+in a scratch copy, so that 58 ends qualified, the script stopped on a missing
+cell: the buffer insertion numbers the name that it is given
+(``eco1_hold1`` came out as ``eco1_hold18655``), and the script looked the cell
+up by its own name. It now takes the name that the command returns (commit
+39ac65f); the same scratch run then added and routed 58 delay cells with no
+routing violation, and the worst new path's hold at FF went from +36.2 to +49.1
+ps. ECO 1 itself needs no delay cell, so the release's ECO is unchanged by the
+fix.
+
+The release script was started on commit 5c6e786 at 11:39 UTC and stopped
+after the tile's sign-off had passed, to take in the reset check, and twice
+more within minutes of starting (commits 24394d6 and 39ac65f), to take in the
+hold-branch fix and the tap bus run. Run 31 is the start from commit 4e0f757.
+
 What failed or went unchecked
 -----------------------------
 
