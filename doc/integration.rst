@@ -23,22 +23,27 @@ layouts of run 27 replace those of release 1.1 (run 22), so every figure below
 comes from run 27 and names it. Figures that rest on the SRAM models, which have
 a typical view only, are estimates.
 
-Release 1.3 will change one behaviour of the ``det_tap`` outputs (ECO 1 in
-the specification): a lane's ``det_tap_pattern`` and ``det_tap_coef`` will read
-0 in every cycle in which its ``det_tap_valid`` is 0, from cycle ``q + 2`` of a
-main reset on, and ``det_tap_pattern[9]`` will follow ``det_tap_valid[1]``
-instead of staying at 1, with a clock-to-output arc of its own in the views.
-The pins, outline, clock tree and placement stay release 1.2's. In run 29 the
-ECO's sign-off moved the worst ``det_tap`` output setup at SS from +226.6 to +198.9 ps
-(``det_tap_valid[0]``), while its setup, hold, clock, power and IR figures
-stayed those below. Until release 1.3 is made, the views and figures below are
-release 1.2's.
+Release 1.3 of the block is release 1.2 with one engineering change, ECO 1:
+every field of a tap lane now reads 0 while the lane's ``det_tap_valid`` is 0
+(see Detector interface timing). The change was made by a script on release
+1.2's routed top, which added 60 cells beside the tap bus's last stations and
+rewired 124 nets, and moved no other cell or wire. Run 31 built release 1.2
+again from a clean checkout of commit 4e0f757 (to run 27's files), made the ECO
+on it, signed off the tile, release 1.2's top and the ECO's top, and applied
+the release bars to the tile and the ECO's top, which pass. The release 1.3
+views are those of the ECO's top, in ``build/handoff/eco1``. Its pins, outline,
+clock tree and placement are release 1.2's, its abstract equals release 1.2's
+byte for byte, and every figure below that names run 27 holds for it too
+(run 31 gave each again), except where a release 1.3 figure is given beside it.
 
 Hand-off views
 ==============
 
-``make handoff`` gathers the views into ``build/handoff`` and writes
-``SHA256SUMS`` for them. The tile's own views come along for reference and for
+``make handoff`` gathers the views of release 1.2 into ``build/handoff`` and
+those of release 1.3 (the ECO's top) into ``build/handoff/eco1``, the same
+files in each, and writes ``SHA256SUMS`` for each folder. The abstract of
+release 1.3 has every pin of release 1.2's, in the same place (``make
+eco1-lef-pins``). The tile's own views come along for reference and for
 flat timing. The SoC needs only those of the top.
 
 .. list-table::
@@ -143,6 +148,51 @@ and the detector's setup.
 There is no back-pressure on any port: the detector must take every
 ``det_tap`` output and ``det_head_busy`` change in the cycle in which it is
 offered.
+
+From release 1.3 on, a lane's ``det_tap_pattern`` and ``det_tap_coef`` read 0
+in every cycle in which its ``det_tap_valid`` is 0, from cycle ``q + 2`` of a
+main reset on (``q`` being the first cycle with ``rst_n`` low), so the detector
+may check the idle value. ``det_tap_pattern[9]`` then equals
+``det_tap_valid[1]`` and is no longer a constant, so the release 1.3 Liberty
+views carry a clock-to-output arc for it. The change moved the output slacks a
+little (sign-off timing of run 31; release 1.2's are run 27's, which run 31
+gave again):
+
+.. list-table:: ``det_tap`` output slacks, release 1.2 and 1.3 (ps)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Port
+     - Check
+     - Release 1.2
+     - Release 1.3
+   * - ``det_tap_valid[0]``
+     - setup at SS
+     - +226.6
+     - +198.9
+   * - ``det_tap_valid[1]``
+     - setup at SS
+     - +251.2
+     - +240.8
+   * - ``det_tap_pattern[9]``
+     - setup at SS
+     - constant
+     - +257.7
+   * - ``det_tap_coef``, worst bit
+     - setup at SS
+     - +255.8
+     - +255.1
+   * - ``det_tap_pattern``, worst bit
+     - hold at FF
+     - +66.5
+     - +66.6
+   * - ``det_tap_pattern[9]``
+     - hold at FF
+     - constant
+     - +96.7
+
+``det_tap_valid[0]`` lost 27.7 ps because its register's inverter now also
+drives the clock-gate enable of the lane's last station, about 20 um away.
 
 Hand-off constraints
 --------------------

@@ -15,7 +15,10 @@ patches in ``eco/eco1`` that the build applies to copies, the layout change is
 its own sign-off configuration, ``signoff/npe_top_eco1.toml``. Run 28 was the
 trial on a copy of run 27's build, run 29 the first release run, stopped on a
 fault of the build rules, and run 30 a second release run that the session's
-end cut short.
+end cut short. Run 31, from a clean checkout of commit 4e0f757, made release
+1.3: the tile, release 1.2's top and the ECO's top each give SIGNOFF PASS, the
+release bars pass on the tile and the ECO's top, every project check passes,
+and the ECO's targets are met.
 
 The change and where the zeros are made
 ---------------------------------------
@@ -205,9 +208,11 @@ whole, and the build was not a clean checkout.
 Before and after
 ----------------
 
-Sign-off figures of release 1.2's top and the ECO's top, both of run 29:
+Sign-off figures of release 1.2's top and the ECO's top, both of run 29; run 31
+gave every figure of this table again, to the tenth of a picosecond and of a
+milliwatt:
 
-.. list-table:: Release 1.2 (run 27, the same in run 29) against the ECO's top (run 29)
+.. list-table:: Release 1.2 (run 27, the same in runs 29 and 31) against the ECO's top (runs 29 and 31)
    :header-rows: 1
    :widths: 44 28 28
 
@@ -378,18 +383,168 @@ after the tile's sign-off had passed, to take in the reset check, and twice
 more within minutes of starting (commits 24394d6 and 39ac65f), to take in the
 hold-branch fix and the tap bus run. Run 31 is the start from commit 4e0f757.
 
+Run 31: release 1.3
+-------------------
+
+Commit 4e0f757 was cloned with an empty build folder and run with the release
+script at 12:03 UTC: ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` (2 h 14
+min), ``make handoff``, then the sign-off command with ``--release`` on the
+tile's configuration (7.4 min) and on the ECO top's (30.9 min), ending at 14:55
+UTC. Every step returned 0::
+
+   SIGNOFF PASS npe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS npe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS npe_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   release bars:
+   SIGNOFF PASS npe_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS npe_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The recording run wrote the ECO top's figures to ``runs/signoff.csv`` (18 rows
+under ``npe_top_eco1``); the tile's and release 1.2's top's rows did not
+change. Release 1.2 rebuilt to run 27's files (``DIGESTS PASS: 8 files of build
+against runs/release_1_2.sha256, 0 differ``), and the ECO's top in their place
+fails that check on four files, as it must.
+
+The ECO's stage gave the report lines of run 29 quoted above (60 cells added,
+124 nets whose pins changed, no hold cell, ``nets that the router redid beyond
+those whose pins changed: 0``), and the sign-off command's report on the ECO
+top::
+
+   frozen   ports 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes,
+            clock_tree 0 changes, placement 0 changes
+            figures cells_added 60, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 124
+   goals    cells_added 60 (at most 150), cells_removed 0 (at most 0), cells_moved 0 (at most 0),
+            nets_rerouted 124 (at most 191), bench_updates_per_cycle 2 (at least 2),
+            bench_dropped_vectors 0 (at most 0)
+   equiv    70 of 70 outputs, 2280 of 2280 registers' next states, clocks, and resets,
+            4318 of 4318 macro inputs proved equal to the synthesised netlist
+            (scan_en = 0, scan_mode = 0)
+   bench    12 runs BENCH PASS, the patched bench's new check among them
+   mutants  all 26 of 30 caught; control 16 of 20 caught (1 other proved equivalent)
+   power    201.7 mW on the run test=workload, mode func, corner TT
+   ir       VDD 1.7521 % (at most 2), VSS 1.357 % (at most 2)
+
+Flat timing of the ECO's top with the tile, on the sign-off runs' netlists and
+parasitics, is run 27's; release 1.2's top gives the same but for the shift
+hold crossing at SS, 123.1 ps against the ECO top's 123.2::
+
+   mode   corner     setup  crossing      hold  crossing  insertion      skew   flops
+   func   SS          38.7      87.8      38.9      80.5      507.3      86.3   57235
+   func   FF         296.9     516.6      12.1      32.5      346.8      78.8   57235
+   shift  SS        4252.7    9087.8      53.0     123.2      507.1      85.8   57235
+   shift  FF        4553.4    9516.6      16.3      46.7      344.6      73.6   57235
+
+The project checks of the ECO's top, from its report::
+
+   FLAT TIMING PASS: routed layouts, extracted parasitics, propagated clocks; setup 38.7 (crossing 87.8), hold 12.1 (crossing 32.5), insertion 507.3, skew 86.3 ps
+   SHARES PASS: npe_top build/eco1/npe_top/final.def, SLVT 1.53% (at most 35%), hold buffers 4.10% (under 8%)
+   SCAN FLUSH PASS: npe_top, 52 chains of 225 to 1150 flops, tiles as chain models of their traced lengths, 0 failed
+   tap lanes idle at 0 in all 457 cycles from q + 2
+   RESET X PASS: 400 cycles after the resets, every control output known, idle tap fields 0 from q + 2
+   HANDOFF SDC PASS: npe_top_ss.func.sdc, 340 port slacks, at most 0.00 ps from the sign-off SDC's (limit 1.0); det_ and ring ports: setup 63.5 ps, hold 77.0 ps
+   HANDOFF SDC PASS: npe_top_ff.func.sdc, 340 port slacks, at most 0.00 ps from the sign-off SDC's (limit 1.0); det_ and ring ports: setup 308.3 ps, hold 22.9 ps
+   LIBERTY CHECK PASS: 0 port figures beyond 10.0 ps at SS, FF
+   CLOCK BALANCE REPEAT PASS: within 2.0 ps of the foretold skew, and a second pass gains at most 2.0 ps
+   TAPBUS IDLE PASS: 20002 cycles checked, every idle field 0
+   project checks passed
+   LEF PINS PASS: 228 pins of npe_top compared, 0 differ
+
+with every bad input failing (the ECO's two new ones: ``RESET X FAIL: 0 of
+400 cycles with an unknown control output, 457 with an idle tap field not 0``
+and ``TAPBUS IDLE FAIL: 685 of 20002 cycles with an idle field not 0``), and
+the patched bench failing on release 1.2's RTL. Release 1.2's project checks
+passed as in run 27. The hand-off SDCs of the ECO's top have 340 port slacks
+at each functional corner where release 1.2's have 338: ``det_tap_pattern[9]``
+now has a setup and a hold figure.
+
+The picture of the changed area above, drawn again from run 31's layout by the
+rule of ``make pictures``, equals the committed one byte for byte.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` gathered 24 files into each folder. Release 1.3, the ECO's
+top, in ``build/handoff/eco1``::
+
+   c02a9935104b33585a115169ede7f20b25814c3b69edaec705d535352f0ea575  npe_top.v
+   278a6b3f540ddf54ca9c5842ab7034ef185c3bb8c20a1b30f0584abd5536665d  npe_top.gds
+   9f4d3c9fa982682e043e340e5f168085d3a5a0673372e488c4be03b7541e39e6  npe_top.lef
+   642d355d4a704d153741fec88368c684e5685f199b77aedbbe9772e59ce2acb6  npe_top_ss.func.sdc
+   75198cdac9545db685537f3107323ed36556ae0dd3d9a85d16d3e97143cec7c5  npe_top_ss.shift.sdc
+   f9170bb22cb756855eaa34f0b5a0f0395f81643870e9d55b2d7c029d54ba9cea  npe_top_tt.func.sdc
+   9da0dc22ab449065e5a278ea31b4ab7186746da63a22b805ca6a83eea0b4b485  npe_top_tt.shift.sdc
+   5145ef55716b1287a4e72eda173ab04e108d5e5506f9381f4f56c3d38fe03354  npe_top_ff.func.sdc
+   dca64f8e752165c0f603ff54d012e55445439bd5cf95288d9f9fe027511ffd1e  npe_top_ff.shift.sdc
+   a09ddf222dbf769f53c6354507802434cd6edac091b75d8974025e7d322cc566  npe_top_ss.lib
+   b966743246debb6e406546f3372f7cf978c961ea2d149bdd34551679eb96cac4  npe_top_ss.spef
+   ddecb549fa033ae2906873507fcc63882143cc854f856682fca8afe443117b1b  npe_top_tt.lib
+   b966743246debb6e406546f3372f7cf978c961ea2d149bdd34551679eb96cac4  npe_top_tt.spef
+   c38f631155b66bc5c80a0a39967111f632cf06efbf90e73b714bf2840d63d979  npe_top_ff.lib
+   b966743246debb6e406546f3372f7cf978c961ea2d149bdd34551679eb96cac4  npe_top_ff.spef
+   4eaebf0285bd18968dae59fb168dad836c9a095bf4ef475b8c428c017094d574  npe_tile.v
+   b7f39151c595886959ce381c64efc5ea2f15b2735ac34c9f52c15a8ebd1e2229  npe_tile.gds
+   f651c7efe5d82ede31bee1b39753aee9f6bb939b629031d9ef4a74b17b2d1d79  npe_tile.lef
+   74a36ab4b52f5fbbb7f2d76039691710c6ed31d06288d6017460313f1c34ef4d  npe_tile_ss.lib
+   e2e5042c3b70e7adad69f46a8b334a284dd943fb8daa16acadcf9627498785a5  npe_tile_ss.spef
+   1e7857fc2f3336fe5eb1d91883ed89e5257e2eb8385dede967e6d706f3b645cf  npe_tile_tt.lib
+   e2e5042c3b70e7adad69f46a8b334a284dd943fb8daa16acadcf9627498785a5  npe_tile_tt.spef
+   6532a3e5523105fe9902fa615761786b766fb2797b8219919126ae194f725f2e  npe_tile_ff.lib
+   e2e5042c3b70e7adad69f46a8b334a284dd943fb8daa16acadcf9627498785a5  npe_tile_ff.spef
+
+Release 1.2 in ``build/handoff``, rebuilt: every file equals run 27's list but
+the top's GDS (its header dates) and the SPEF files, which carry the date of
+their extraction (``*DATE``) and equal run 27's without that line::
+
+   b9ee7b7f19882de044e945b63b4f3eeff5e08ea101f53df31c34dfc5f24f3703  npe_top.v
+   3f4c35df16fd7edb26725368ffeb1699a0a249d71fa89aea8ea20e3624a3c638  npe_top.gds
+   9f4d3c9fa982682e043e340e5f168085d3a5a0673372e488c4be03b7541e39e6  npe_top.lef
+   642d355d4a704d153741fec88368c684e5685f199b77aedbbe9772e59ce2acb6  npe_top_ss.func.sdc
+   3f9c1fd987d2a7598cc9f55b7b3f8c8a8ab1a4b7cb302f2bda2677fe2bcb0371  npe_top_ss.shift.sdc
+   f9170bb22cb756855eaa34f0b5a0f0395f81643870e9d55b2d7c029d54ba9cea  npe_top_tt.func.sdc
+   28702799145cbbc07c6e5d4dcb96e26dc45c7536d7c5b06c3799af9a0de9cfca  npe_top_tt.shift.sdc
+   5145ef55716b1287a4e72eda173ab04e108d5e5506f9381f4f56c3d38fe03354  npe_top_ff.func.sdc
+   dca64f8e752165c0f603ff54d012e55445439bd5cf95288d9f9fe027511ffd1e  npe_top_ff.shift.sdc
+   e2f56068db0f9602df0a49bf0087c9515a0ed316091890ccd64f5a7217c9c880  npe_top_ss.lib
+   788e51dda618972639670865c86f8c55412a1f4c38e6c3946868baf59e7beb1d  npe_top_ss.spef
+   7b26a4fae3132efc686168b2ceef7ce8b3a521f59b6b7802f4e9de38764d927e  npe_top_tt.lib
+   788e51dda618972639670865c86f8c55412a1f4c38e6c3946868baf59e7beb1d  npe_top_tt.spef
+   6ec4e64c205795fb95c7b149cc2b0b8413a341f1db8dabeef264171af305ac03  npe_top_ff.lib
+   788e51dda618972639670865c86f8c55412a1f4c38e6c3946868baf59e7beb1d  npe_top_ff.spef
+   4eaebf0285bd18968dae59fb168dad836c9a095bf4ef475b8c428c017094d574  npe_tile.v
+   b7f39151c595886959ce381c64efc5ea2f15b2735ac34c9f52c15a8ebd1e2229  npe_tile.gds
+   f651c7efe5d82ede31bee1b39753aee9f6bb939b629031d9ef4a74b17b2d1d79  npe_tile.lef
+   74a36ab4b52f5fbbb7f2d76039691710c6ed31d06288d6017460313f1c34ef4d  npe_tile_ss.lib
+   e2e5042c3b70e7adad69f46a8b334a284dd943fb8daa16acadcf9627498785a5  npe_tile_ss.spef
+   1e7857fc2f3336fe5eb1d91883ed89e5257e2eb8385dede967e6d706f3b645cf  npe_tile_tt.lib
+   e2e5042c3b70e7adad69f46a8b334a284dd943fb8daa16acadcf9627498785a5  npe_tile_tt.spef
+   6532a3e5523105fe9902fa615761786b766fb2797b8219919126ae194f725f2e  npe_tile_ff.lib
+   e2e5042c3b70e7adad69f46a8b334a284dd943fb8daa16acadcf9627498785a5  npe_tile_ff.spef
+
+The ECO's abstract equals release 1.2's byte for byte, and so do four of its
+six hand-off SDCs; the shift SDCs at SS and TT, the Liberty views, the netlist,
+the GDS and the SPEF differ, as the change asks.
+
 What failed or went unchecked
 -----------------------------
 
 - Run 29 was stopped in the ECO top's project checks (above), and run 30 was
-  cut short by the session's end; release 1.3 is made only by a release run
-  that passes whole, so release 1.2 stays current.
-- The bench's new check starts where the bench's checks start, at the end of
-  the start reset, so cycles ``q + 2`` to ``r - 1`` of the start reset are not
-  checked; those of every later reset are.
-- The ECO script's hold repair (a delay cell at any new end under 10 ps at FF)
-  was not needed, so it has not run.
-- Mutation testing drew no mutant in the new code of the tap bus: the survivors
-  are release 1.2's, and the new check was seen to fail only on release 1.2's
-  RTL and in a copy whose idle value was X.
+  cut short by the session's end. Three starts of the release script before
+  run 31 were stopped by hand to take in the changes of the probes (above).
+- The bench's new check still starts where the bench's checks start, at the
+  end of the start reset. Cycles ``q + 2`` to ``r - 1`` of the start reset are
+  now checked by the four-state reset run of the ECO's RTL, with idle inputs
+  only, and every reset cycle under traffic by the tap bus run; that run drives
+  the tap bus alone, not through the tiles.
+- The ECO script's hold branch has run only in the scratch run above, with a
+  raised margin; the release's ECO needs no delay cell.
+- The sign-off command's mutation drew no mutant in the new code of the tap
+  bus; the seven hand-made mutants above stand in for that, all killed by the
+  tap bus run, six also by the bench. The top's eight survivors of that draw
+  (4 of 30 over all modules, 4 of 20 in control logic) are release 1.2's, with
+  the same names, and no new test was written for them in this release: a
+  scheduler metadata register's clock-gate enable stuck at 1 in tile 7, the tap
+  bus's ``insert`` stuck at 1, the reset term of the configuration's clock-gate
+  enable stuck at 0, the reset value of the ring node's ``config_pending``
+  inverted, and in control logic three reset terms of tile clock-gate enables
+  and the reset of a tile scheduler's ``busy_slots``.
 - SRAM power stays an estimate, as in release 1.2.

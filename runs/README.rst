@@ -382,6 +382,36 @@ runs of the routed levels (so are 09, 10, 17, 19 and the release runs 20, 22 and
      - routing and DRC checks pass
      - 15,421 own (ECO top)
      - die 540.0 x 337.5 um, IR drop 1.75%
+   * - 31
+     - npe_tile
+     - f9c17bd (RTL), 4e0f757
+     - release 1.3 run: release 1.2's tile rebuilt from a clean checkout to run 27's files; whole sign-off PASS (27 passed); release bars pass (28 passed)
+     - +38.7
+     - 0
+     - +12.1 ps at FF
+     - routing and DRC checks pass
+     - 40,181
+     - 6,335 (cells), die 107.6 x 107.7 um, IR drop 0.31%
+   * - 31
+     - npe_top
+     - f9c17bd (RTL), 4e0f757
+     - release 1.3 run: release 1.2's top rebuilt to run 27's files (the GDS equal but for its header dates); whole sign-off PASS (29 passed), project checks pass
+     - +62.0
+     - 0
+     - +15.1 ps at FF
+     - routing and DRC checks pass
+     - 15,361 own
+     - die 540.0 x 337.5 um, IR drop 1.75%
+   * - 31
+     - npe_top (ECO 1)
+     - f9c17bd (RTL) with ECO 1's patch, 4e0f757
+     - release 1.3 run: ECO 1 on the rebuilt top, 60 cells added, 124 nets rerouted, no start cell moved or removed; whole sign-off PASS (30 passed) with the ``frozen`` check and the ECO's goals; project checks pass, the idle-value checks included; release bars pass (31 passed)
+     - +62.0
+     - 0
+     - +15.1 ps at FF
+     - routing and DRC checks pass
+     - 15,421 own
+     - die 540.0 x 337.5 um, IR drop 1.75%
 
 Records
 =======
@@ -396,7 +426,7 @@ Records
 * ``08_release.rst``: the timing views on sign-off's parasitics, and the release run of 1.0 with its verdicts and hand-off checksums (run 20), and a second pass of the top's trunk trim (run 21).
 * ``09_release_1_1.rst``: the tile's own testbench, and the release run of 1.1 with both levels signed off, its figures against release 1.0 and the hand-off checksums (run 22).
 * ``10_release_1_2.rst``: the clock budget of release 1.1, the attempts on a clock with margin, the review of the new clock plan, and the release run of 1.2 with its figures against release 1.1 and the hand-off checksums (runs 23 to 27).
-* ``11_release_1_3.rst``: ECO 1 (a quiet tap bus) on release 1.2's routed top, its review, the ECO script's steps and figures, the trial, the first release run of 1.3, stopped, the fix, and a second release run that the session's end cut short (runs 28 to 30).
+* ``11_release_1_3.rst``: ECO 1 (a quiet tap bus) on release 1.2's routed top, its review, the ECO script's steps and figures, the trial, the first release run of 1.3, stopped, the fix, a second release run that the session's end cut short, the probes of the new code, and the release run of 1.3 with its figures against release 1.2 and the hand-off checksums (runs 28 to 31).
 
 Flat timing of both levels
 ==========================

@@ -34,3 +34,21 @@ npe_top,setup_slack_ns,0.06201
 npe_top,synth_cells,7027
 npe_top,timed_endpoints,16142
 npe_top,wire_length_um,349105
+npe_top_eco1,bench_cycles,2600
+npe_top_eco1,bench_dropped_vectors,0
+npe_top_eco1,bench_updates_per_cycle,2
+npe_top_eco1,bench_window_end_ns,4840.5
+npe_top_eco1,bench_window_start_ns,2792.5
+npe_top_eco1,cell_area_um2,1909.08
+npe_top_eco1,core_area_um2,178478
+npe_top_eco1,die_area_um2,182250
+npe_top_eco1,excepted_endpoints,692
+npe_top_eco1,exceptions,18
+npe_top_eco1,hold_slack_ns,0.015084
+npe_top_eco1,max_delays_ns,11
+npe_top_eco1,period_ns,1
+npe_top_eco1,power_mw,201.739
+npe_top_eco1,setup_slack_ns,0.06201
+npe_top_eco1,synth_cells,7026
+npe_top_eco1,timed_endpoints,16144
+npe_top_eco1,wire_length_um,349329
