@@ -134,15 +134,15 @@ define tapbus_idle_run
 $(POPPY) sim $(1) $(BENCH_CELLS) --top tapbus_idle_tb --timescale 1ns/1ps --seed $(BENCH_SEED) > $(2) 2>&1
 endef
 
-.PHONY: tapbus-idle tapbus-idle-bad
+.PHONY: tapbus-idle tapbus-idle-bad tapbus-delivery-bad
 
 tapbus-idle:
 	@mkdir -p $(TAPBUS_IDLE_DIR)
 	@echo "== tap bus idle value under random updates and resets (Poppy)"
 	@$(call tapbus_idle_run,$(TAPBUS_IDLE_SOURCES),$(TAPBUS_IDLE_DIR)/tapbus_idle.log); code=$$?; \
-	grep -h "cycles, .* updates\|tap fields not 0\|^TAPBUS IDLE\|only .* resets" $(TAPBUS_IDLE_DIR)/tapbus_idle.log | cut -c1-240; \
-	if [ $$code -eq 0 ] && tail -n 5 $(TAPBUS_IDLE_DIR)/tapbus_idle.log | grep -q "^TAPBUS IDLE PASS"; then :; \
-	else echo "TAPBUS IDLE FAIL: see $(TAPBUS_IDLE_DIR)/tapbus_idle.log"; exit 1; fi
+	grep -h "cycles, .* updates\|tap fields not 0\|tap bus delivery\|^TAPBUS\|only .* resets" $(TAPBUS_IDLE_DIR)/tapbus_idle.log | cut -c1-240; \
+	if [ $$code -eq 0 ] && tail -n 5 $(TAPBUS_IDLE_DIR)/tapbus_idle.log | grep -q "^TAPBUS PASS"; then :; \
+	else echo "TAPBUS FAIL: see $(TAPBUS_IDLE_DIR)/tapbus_idle.log"; exit 1; fi
 
 # The same run on a copy whose last station has no clear of its own, which must fail.
 tapbus-idle-bad:
@@ -152,11 +152,25 @@ tapbus-idle-bad:
 	@! cmp -s $(TAPBUS_IDLE_TAPBUS) $(TAPBUS_IDLE_DIR)/bad/npe_tapbus.sv || (echo "the bad copy did not change"; exit 1)
 	@echo "== tap bus idle value, last station without its clear (Poppy)"
 	@if $(call tapbus_idle_run,$(patsubst $(TAPBUS_IDLE_TAPBUS),$(TAPBUS_IDLE_DIR)/bad/npe_tapbus.sv,$(TAPBUS_IDLE_SOURCES)),$(TAPBUS_IDLE_DIR)/bad.log); \
-	  tail -n 5 $(TAPBUS_IDLE_DIR)/bad.log | grep -q "^TAPBUS IDLE PASS"; \
+	  tail -n 5 $(TAPBUS_IDLE_DIR)/bad.log | grep -q "^TAPBUS PASS"; \
 	then echo "the tap bus run passed a last station without its clear"; exit 1; \
 	elif grep -q "tap fields not 0" $(TAPBUS_IDLE_DIR)/bad.log; \
 	then grep -h "^TAPBUS IDLE\|tap fields not 0" $(TAPBUS_IDLE_DIR)/bad.log | cut -c1-240; echo "the tap bus run fails on a bad input, as it must"; \
 	else tail -n 20 $(TAPBUS_IDLE_DIR)/bad.log; echo "the tap bus run failed, but not on the idle value"; exit 1; fi
+
+# The same run on a copy that inserts in every cycle, whose scoreboard must fail.
+tapbus-delivery-bad:
+	@mkdir -p $(TAPBUS_IDLE_DIR)/delivery_bad
+	@sed -e "s/assign insert = phase == '0;/assign insert = 1'b1;/" \
+	  $(TAPBUS_IDLE_TAPBUS) > $(TAPBUS_IDLE_DIR)/delivery_bad/npe_tapbus.sv
+	@! cmp -s $(TAPBUS_IDLE_TAPBUS) $(TAPBUS_IDLE_DIR)/delivery_bad/npe_tapbus.sv || (echo "the bad copy did not change"; exit 1)
+	@echo "== tap bus delivery, insert in every cycle (Poppy)"
+	@if $(call tapbus_idle_run,$(patsubst $(TAPBUS_IDLE_TAPBUS),$(TAPBUS_IDLE_DIR)/delivery_bad/npe_tapbus.sv,$(TAPBUS_IDLE_SOURCES)),$(TAPBUS_IDLE_DIR)/delivery_bad.log); \
+	  tail -n 5 $(TAPBUS_IDLE_DIR)/delivery_bad.log | grep -q "^TAPBUS PASS"; \
+	then echo "the tap bus run passed a bus that inserts in every cycle"; exit 1; \
+	elif grep -q "tap bus delivery" $(TAPBUS_IDLE_DIR)/delivery_bad.log; \
+	then grep -h "^TAPBUS DELIVERY\|tap bus delivery" $(TAPBUS_IDLE_DIR)/delivery_bad.log | cut -c1-240; echo "the tap bus run fails on a bad input, as it must"; \
+	else tail -n 20 $(TAPBUS_IDLE_DIR)/delivery_bad.log; echo "the tap bus run failed, but not on delivery"; exit 1; fi
 
 # The tile's own testbench, with npe_tile alone as its design
 #   make bench-tile            every run in Poppy
