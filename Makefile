@@ -156,10 +156,10 @@ PROJECT_CHECKS := flat-timing shares scan-flush-tile scan-flush-top reset-x hand
 BAD_INPUT_CHECKS := flat-timing-bad shares-bad scan-flush-bad reset-x-bad handoff-sdc-bad liberty-check-bad \
   clock-balance-repeat-bad
 # The ECO's build checks release 1.3's idle value in the reset run and in a run of the tap bus
-# alone under random updates and resets, and fails a bad copy in each.
+# alone under random updates and resets, which also follows every update, and fails bad copies.
 ifdef ECO_BUILD
 PROJECT_CHECKS += tapbus-idle
-BAD_INPUT_CHECKS += reset-x-idle-bad tapbus-idle-bad
+BAD_INPUT_CHECKS += reset-x-idle-bad tapbus-idle-bad tapbus-delivery-bad
 endif
 
 # flat timing: the sign-off runs' netlists and parasitics after routing, estimated ones before
@@ -401,9 +401,9 @@ eco1-lef-pins-bad: eco1-views
 eco1-reset-x: $(ECO1)/sources.ok
 	@$(ECO1_MAKE) reset-x reset-x-idle-bad
 
-# The tap bus of the ECO's RTL alone, under random updates and resets, and its bad input.
+# The tap bus of the ECO's RTL alone, under random updates and resets, and its bad inputs.
 eco1-tapbus-idle: $(ECO1)/sources.ok
-	@$(ECO1_MAKE) tapbus-idle tapbus-idle-bad
+	@$(ECO1_MAKE) tapbus-idle tapbus-idle-bad tapbus-delivery-bad
 
 .PHONY: eco1-reset-x eco1-tapbus-idle
 

@@ -3,13 +3,16 @@
 // whose valid is not 1 must be a known 0, the cycles of each reset included. The run counts the
 // resets whose first edge finds an update arriving at a lane's last station, the case in which a
 // last station without its own clear would show that update's fields with the valid at 0; it
-// fails if too few of them occurred.
+// fails if too few of them occurred. A scoreboard also follows every update: each must leave on
+// its tile's lane once, in order, with its fields and its column, within ten cycles, unless a
+// reset takes it first.
 module tapbus_idle_tb;
 
   import npe_pkg::*;
 
   localparam int CYCLES = 20000;
   localparam int MIN_HITS = 50;
+  localparam int MAX_LATENCY = 10;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -51,12 +54,55 @@ module tapbus_idle_tb;
   int updates = 0;
   string first = "";
 
+  // updates sent and not yet seen, one queue for each tile
+  typedef struct {
+    logic [1:0] pattern;
+    logic [ORDER*TAP_W-1:0] coef;
+    int sent;
+  } update_t;
+  update_t expected [NTILES][$];
+  int delivered = 0;
+  int misses = 0;
+  string first_miss = "";
+
+  function automatic void miss(string what);
+    misses++;
+    if (first_miss == "") first_miss = $sformatf("at cycle %0d: %s", cycle, what);
+  endfunction
+
+  function automatic void deliveries();
+    for (int l = 0; l < 2; l++) begin
+      if (det_tap_valid[l] === 1'b1) begin
+        logic [4:0] field = det_tap_pattern[5*l+:5];
+        logic [ORDER*TAP_W-1:0] coef = det_tap_coef[l*ORDER*TAP_W+:ORDER*TAP_W];
+        int tile = l * NCOLUMNS + int'(field[3:2]);
+        if (field[4] !== 1'(l)) miss($sformatf("lane %0d shows lane bit %b", l, field[4]));
+        if (expected[tile].size() == 0) begin
+          miss($sformatf("unexpected update on lane %0d from tile %0d", l, tile));
+        end else begin
+          update_t item = expected[tile].pop_front();
+          if (item.pattern !== field[1:0] || item.coef !== coef)
+            miss($sformatf("wrong fields from tile %0d: pattern %b coef %h, sent %b %h", tile, field[1:0],
+                           coef, item.pattern, item.coef));
+          delivered++;
+        end
+      end
+    end
+    for (int t = 0; t < NTILES; t++) begin
+      if (expected[t].size() != 0 && cycle - expected[t][0].sent > MAX_LATENCY) begin
+        miss($sformatf("update lost from tile %0d, sent in cycle %0d", t, expected[t][0].sent));
+        void'(expected[t].pop_front());
+      end
+    end
+  endfunction
+
   task automatic check();
     checked++;
     if (idle_fields() != "") begin
       bad++;
       if (first == "") first = $sformatf("at cycle %0d:%s", cycle, idle_fields());
     end
+    deliveries();
   endtask
 
   // Each falling edge checks the outputs of the rising edge before it, then drives the inputs.
@@ -80,6 +126,7 @@ module tapbus_idle_tb;
           last_send[t] = cycle;
           tap_pattern[t] = 2'($urandom);
           tap_coef[t] = (ORDER*TAP_W)'({$urandom, $urandom});
+          expected[t].push_back('{pattern: tap_pattern[t], coef: tap_coef[t], sent: cycle});
           updates++;
         end
       end
@@ -89,6 +136,8 @@ module tapbus_idle_tb;
         rst_n = 1'b0;
         resets++;
         if (dut.g_lane[0].arrive_valid[0] || dut.g_lane[1].arrive_valid[0]) hits++;
+        // the reset's first edge takes every update in flight
+        foreach (expected[t]) expected[t].delete();
         repeat ($urandom_range(1, 6)) begin
           @(negedge clk);
           cycle++;
@@ -110,6 +159,15 @@ module tapbus_idle_tb;
     end else begin
       $display("TAPBUS IDLE PASS: %0d cycles checked, every idle field 0", checked);
     end
+    if (delivered == 0) $fatal(1, "no update was delivered");
+    if (misses) begin
+      $error("tap bus delivery: %0d misses, first %s", misses, first_miss);
+      $display("TAPBUS DELIVERY FAIL: %0d misses, %0d updates delivered", misses, delivered);
+    end else begin
+      $display("TAPBUS DELIVERY PASS: %0d updates delivered once, in order, within %0d cycles", delivered,
+               MAX_LATENCY);
+    end
+    $display("TAPBUS %s", (bad || misses) ? "FAIL" : "PASS");
     $finish;
   end
 
