@@ -1174,7 +1174,9 @@ that starts each run. A run of the tap bus alone drives random updates and
 random resets of 1 to 6 cycles and checks the same value in every cycle from
 the first edge in reset on; it counts the resets whose first edge finds an
 update arriving at a lane's last station, the case that the last station's own
-clear decides, and fails if fewer than 50 of them occur.
+clear decides, and fails if fewer than 50 of them occur. Its scoreboard follows
+every update to its tile's lane: each must leave once, in order, with its
+fields and column, within ten cycles, unless a reset takes it first.
 
 Differences from the architecture plan
 ======================================

@@ -524,6 +524,24 @@ The ECO's abstract equals release 1.2's byte for byte, and so do four of its
 six hand-off SDCs; the shift SDCs at SS and TT, the Liberty views, the netlist,
 the GDS and the SPEF differ, as the change asks.
 
+After run 31
+------------
+
+The sign-off command's mutation leaves eight survivors in the top, the same
+names for release 1.2's top and the ECO's. One of them, ``u_tapbus.insert``
+stuck at 1 (``npe_tapbus.sv`` line 33), lies in the unit that ECO 1 changed:
+the bus then inserts a held update in every cycle, over an update that is
+passing the same station. The tap bus run now also keeps a scoreboard of every
+update it sends: each must leave on its tile's lane once, in order, with its
+fields and column, within ten cycles, unless a reset takes it first (commit
+ae9e797). On the ECO's RTL it passes (18,724 updates delivered; the rest were
+in flight at one of the 484 resets); on a copy that inserts in every cycle it
+fails with 5,445 misses, the first an update lost from tile 3, and that copy is
+the run's second bad input (``make eco1-tapbus-idle``, in the ECO's project
+checks and CI). This came after run 31 and changes no file of release 1.3's
+layout or views; the sign-off command's draw still reports the survivor, since
+its bench is the top-level bench.
+
 What failed or went unchecked
 -----------------------------
 
@@ -541,10 +559,13 @@ What failed or went unchecked
   bus; the seven hand-made mutants above stand in for that, all killed by the
   tap bus run, six also by the bench. The top's eight survivors of that draw
   (4 of 30 over all modules, 4 of 20 in control logic) are release 1.2's, with
-  the same names, and no new test was written for them in this release: a
-  scheduler metadata register's clock-gate enable stuck at 1 in tile 7, the tap
-  bus's ``insert`` stuck at 1, the reset term of the configuration's clock-gate
-  enable stuck at 0, the reset value of the ring node's ``config_pending``
-  inverted, and in control logic three reset terms of tile clock-gate enables
-  and the reset of a tile scheduler's ``busy_slots``.
+  the same names. The tap bus's ``insert`` stuck at 1 is killed by the tap bus
+  run since commit ae9e797 (above); no new test was written for the other
+  seven: a scheduler metadata register's clock-gate enable stuck at 1 in tile
+  7, the reset term of the configuration's clock-gate enable stuck at 0, the
+  ring node's ``config_pending`` kept at 1 after a configuration has started
+  (line 109; by reading the code it sends the same configuration again and
+  again, which no port shows but the handshake's activity; no run has shown
+  this), and in control logic three reset terms of tile clock-gate enables and
+  the reset of a tile scheduler's ``busy_slots``.
 - SRAM power stays an estimate, as in release 1.2.
