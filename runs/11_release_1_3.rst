@@ -565,7 +565,7 @@ What failed or went unchecked
   7, the reset term of the configuration's clock-gate enable stuck at 0, the
   ring node's ``config_pending`` kept at 1 after a configuration has started
   (line 109; by reading the code it sends the same configuration again and
-  again, which no port shows but the handshake's activity; no run has shown
-  this), and in control logic three reset terms of tile clock-gate enables and
+  again, which can change when a new value reaches the main domain but not
+  what reaches it; no run has shown this), and in control logic three reset terms of tile clock-gate enables and
   the reset of a tile scheduler's ``busy_slots``.
 - SRAM power stays an estimate, as in release 1.2.
