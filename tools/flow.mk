@@ -37,17 +37,10 @@ $(BUILD)/%/synth.v: tools/synth.tcl flow/common/platform.tcl constraints/%.func.
 	then echo "   synthesis done in $$(( $$(date +%s) - start )) s"; grep -h "FLOW-040" $(@D)/synth.log; \
 	else tail -25 $(@D)/synth.log; echo "   synthesis failed, see $(@D)/synth.log"; exit 1; fi
 
-# synthesis of the ECO's patched RTL, the netlist that the ECO's equivalence check compares
-$(ECO1)/npe_top/synth.v: tools/synth.tcl flow/common/platform.tcl constraints/npe_top.func.sdc
-	@mkdir -p $(@D)
-	@echo "== npe_top ECO 1 synthesis"
-	@start=$$(date +%s); \
-	if $(GATESYN) tools/synth.tcl npe_top $(@D) $(THREADS) $(call json_files,$(ECO1_DESIGN)) > $(@D)/synth.log 2>&1; \
-	then echo "   synthesis done in $$(( $$(date +%s) - start )) s"; grep -h "FLOW-040" $(@D)/synth.log; \
-	else tail -25 $(@D)/synth.log; echo "   synthesis failed, see $(@D)/synth.log"; exit 1; fi
-
 # layout stages
-$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v flow/%/floorplan.tcl flow/%/pins.tcl constraints/%.func.sdc $(FLOW_COMMON)
+PIN_FILES = flow/%/pins.tcl flow/common/frozen_pins.tcl runs/release_1_3/%.pins
+
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v flow/%/floorplan.tcl $(PIN_FILES) constraints/%.func.sdc $(FLOW_COMMON)
 	$(call layout_stage,$*,flow/$*/floorplan.tcl,floorplan)
 
 $(BUILD)/%/pdn.odb: $(BUILD)/%/floorplan.odb flow/%/pdn.tcl
@@ -56,8 +49,11 @@ $(BUILD)/%/pdn.odb: $(BUILD)/%/floorplan.odb flow/%/pdn.tcl
 $(BUILD)/%/scan.odb: $(BUILD)/%/pdn.odb flow/common/scan.tcl
 	$(call layout_stage,$*,flow/common/scan.tcl,scan)
 
-$(BUILD)/%/global_place.odb: $(BUILD)/%/scan.odb flow/common/global_place.tcl flow/common/scan_stitch.tcl \
-  flow/common/trace.tcl flow/%/scan_settings.tcl flow/%/place_settings.tcl flow/%/pins.tcl
+$(BUILD)/%/spares.odb: $(BUILD)/%/scan.odb flow/common/spares.tcl flow/%/spare_sites.txt
+	$(call layout_stage,$*,flow/common/spares.tcl,spares)
+
+$(BUILD)/%/global_place.odb: $(BUILD)/%/spares.odb flow/common/global_place.tcl flow/common/scan_stitch.tcl \
+  flow/common/trace.tcl flow/%/scan_settings.tcl flow/%/place_settings.tcl $(PIN_FILES)
 	$(call layout_stage,$*,flow/common/global_place.tcl,global_place)
 
 $(BUILD)/%/place.odb: $(BUILD)/%/global_place.odb flow/common/detail_place.tcl flow/common/report_timing.tcl
@@ -79,9 +75,34 @@ $(BUILD)/%/detail_route.odb: $(BUILD)/%/global_route.odb flow/common/detail_rout
 $(BUILD)/%/final.odb: $(BUILD)/%/detail_route.odb flow/common/final.tcl flow/%/route_settings.tcl $(LATE_STAGE_COMMON)
 	$(call layout_stage,$*,flow/common/final.tcl,final)
 
+# Clock balance of the routed tile: OpenROAD's extraction, timing of each corner in sta with what
+# each threshold swap of a tree buffer or clock gate would change, the swaps that give the least
+# spread of the registers' arrivals, and the final database with them.
+TILE_BALANCE := $(BUILD)/npe_tile/clock_balance
+$(BUILD)/npe_tile/clock_swaps.tcl: $(BUILD)/npe_tile/detail_route.odb flow/common/openroad_extract.tcl \
+  flow/common/cut_resistance.tcl flow/npe_tile/clock_balance.tcl flow/npe_top/clock_balance.py constraints/npe_tile.func.sdc
+	@mkdir -p $(TILE_BALANCE)
+	@echo "== npe_tile clock balance"
+	@DEF=$(BUILD)/npe_tile/detail_route.def SPEF=$(TILE_BALANCE)/tile.spef TILE_LEF= \
+	  $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/common/openroad_extract.tcl > $(TILE_BALANCE)/extract.log 2>&1 \
+	  || (tail -20 $(TILE_BALANCE)/extract.log; exit 1)
+	@for corner in SS FF; do \
+	  CORNER=$$corner TILE_NETLIST=$(BUILD)/npe_tile/detail_route.v TILE_SPEF=$(TILE_BALANCE)/tile.spef \
+	  OUT=$(TILE_BALANCE)/$$corner.txt $(STA) -no_splash -threads 4 -exit flow/npe_tile/clock_balance.tcl \
+	  > $(TILE_BALANCE)/$$corner.log 2>&1 & \
+	done; wait
+	@for corner in SS FF; do grep -q "CLOCK BALANCE DONE $$corner" $(TILE_BALANCE)/$$corner.log \
+	  || { tail -20 $(TILE_BALANCE)/$$corner.log; exit 1; }; done
+	@python3 flow/npe_top/clock_balance.py $(TILE_BALANCE)/SS.txt $(TILE_BALANCE)/FF.txt --min-gain-ps 0.1 --out $@.tmp
+	@mv $@.tmp $@
+
+$(BUILD)/npe_tile/final.odb: $(BUILD)/npe_tile/detail_route.odb $(BUILD)/npe_tile/clock_swaps.tcl flow/common/final.tcl \
+  flow/npe_tile/route_settings.tcl $(LATE_STAGE_COMMON) $(LAYOUT_HOOKS)
+	$(call layout_stage,npe_tile,flow/common/final.tcl,final,SWAP_FILE=$(BUILD)/npe_tile/clock_swaps.tcl)
+
 $(BUILD)/%/final.def: $(BUILD)/%/final.odb ;
-$(BUILD)/npe_top/detail_route.def: $(BUILD)/npe_top/detail_route.odb ;
-$(BUILD)/npe_top/detail_route.v: $(BUILD)/npe_top/detail_route.odb ;
+$(BUILD)/%/detail_route.def: $(BUILD)/%/detail_route.odb ;
+$(BUILD)/%/detail_route.v: $(BUILD)/%/detail_route.odb ;
 $(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
 
 # GDS: the final DEF with the cells' layouts, merged by KLayout
@@ -160,13 +181,6 @@ $(BUILD)/npe_top/openroad.spef: $(BUILD)/npe_top/final.odb $(BUILD)/npe_tile/vie
 	  || (tail -20 $(BUILD)/npe_top/openroad_extract.log; exit 1)
 	@mv $@.tmp $@
 
-# In the ECO's build (ECO_BUILD set) the top's final database comes from the ECO stage alone and
-# its clock balance is the start's: both stand as given, so that no rule there (nor a pattern
-# rule) builds the top again from its netlist.
-ifdef ECO_BUILD
-$(BUILD)/npe_top/clock_swaps.tcl: ;
-$(BUILD)/npe_top/final.odb: ;
-else
 CLOCK_BALANCE := $(BUILD)/npe_top/clock_balance
 $(BUILD)/npe_top/clock_swaps.tcl: $(BUILD)/npe_top/detail_route.odb $(BUILD)/npe_tile/openroad.spef \
   flow/common/openroad_extract.tcl flow/npe_top/clock_balance.tcl flow/npe_top/clock_balance.py constraints/npe_top.func.sdc
@@ -182,13 +196,12 @@ $(BUILD)/npe_top/clock_swaps.tcl: $(BUILD)/npe_top/detail_route.odb $(BUILD)/npe
 	done; wait
 	@for corner in SS FF; do grep -q "CLOCK BALANCE DONE $$corner" $(CLOCK_BALANCE)/$$corner.log \
 	  || { tail -20 $(CLOCK_BALANCE)/$$corner.log; exit 1; }; done
-	@python3 flow/npe_top/clock_balance.py $(CLOCK_BALANCE)/SS.txt $(CLOCK_BALANCE)/FF.txt --out $@.tmp
+	@python3 flow/npe_top/clock_balance.py $(CLOCK_BALANCE)/SS.txt $(CLOCK_BALANCE)/FF.txt --min-gain-ps 0.1 --out $@.tmp
 	@mv $@.tmp $@
 
 $(BUILD)/npe_top/final.odb: $(BUILD)/npe_top/detail_route.odb $(BUILD)/npe_top/clock_swaps.tcl flow/npe_top/clock_eco.tcl \
   flow/npe_top/route_settings.tcl $(TOP_STAGE_COMMON)
 	$(call layout_stage,npe_top,flow/npe_top/clock_eco.tcl,clock_eco,SWAP_FILE=$(BUILD)/npe_top/clock_swaps.tcl)
-endif
 
 # The same tables on the final top, for the check that a second balance finds nothing to gain.
 CLOCK_REPEAT := $(BUILD)/npe_top/clock_repeat
@@ -208,21 +221,6 @@ $(CLOCK_REPEAT)/SS.txt: $(BUILD)/npe_top/final.odb $(BUILD)/npe_tile/openroad.sp
 	  || { tail -20 $(CLOCK_REPEAT)/$$corner.log; exit 1; }; done
 	@mv $(CLOCK_REPEAT)/FF.txt.tmp $(CLOCK_REPEAT)/FF.txt
 	@mv $(CLOCK_REPEAT)/SS.txt.tmp $@
-
-# ECO 1 on release 1.2's final top, with the start's clock balance tables beside it
-$(ECO1)/npe_top/final.odb: $(BUILD)/npe_top/final.odb $(BUILD)/npe_top/clock_swaps.tcl flow/npe_top/eco1.tcl \
-  flow/npe_top/route_settings.tcl $(TOP_STAGE_COMMON) $(BUILD)/npe_tile/views/npe_tile.lef
-	@mkdir -p $(@D)/clock_balance
-	@ln -sfn ../npe_tile $(ECO1)/npe_tile
-	@cp $(BUILD)/npe_top/final.odb $(@D)/start.odb
-	@cp $(BUILD)/npe_top/clock_swaps.tcl $(@D)/clock_swaps.tcl
-	@cp $(BUILD)/npe_top/clock_balance/SS.txt $(BUILD)/npe_top/clock_balance/FF.txt $(@D)/clock_balance/
-	@echo "== npe_top ECO 1"
-	@start=$$(date +%s); \
-	if DESIGN=npe_top BUILD_DIR=$(@D) THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYPNR) -exit flow/npe_top/eco1.tcl \
-	  > $(@D)/eco1.log 2>&1; \
-	then echo "   ECO done in $$(( $$(date +%s) - start )) s"; grep -h "^cells added\|^nets whose\|new paths, FF/min" $(@D)/eco1_report.txt; \
-	else tail -25 $(@D)/eco1.log; echo "   ECO failed, see $(@D)/eco1.log"; exit 1; fi
 
 # checks on a stage's database, one session for each mode
 $(BUILD)/%/checks.ok: $(BUILD)/%/global_place.odb flow/common/checks.tcl constraints/%.func.sdc constraints/%.shift.sdc
@@ -273,11 +271,11 @@ $(BUILD)/%/final.png: $(BUILD)/%/final.def flow/common/picture.tcl
 	@DESIGN=$* BUILD_DIR=$(BUILD)/$* STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/common/picture.tcl \
 	  > $(BUILD)/$*/picture_final.log 2>&1 || (tail -20 $(BUILD)/$*/picture_final.log; exit 1)
 
-# ECO 1's area of the top, the added cells and their nets highlighted; the selection needs the GUI
-$(ECO1)/npe_top/eco1_area.png: $(ECO1)/npe_top/final.odb flow/npe_top/eco1_picture.tcl
-	@echo "== npe_top ECO 1 picture"
-	@DESIGN=npe_top BUILD_DIR=$(@D) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init flow/npe_top/eco1_picture.tcl \
-	  > $(@D)/picture_eco1.log 2>&1 || (tail -20 $(@D)/picture_eco1.log; exit 1)
+# each routed level with its spare cells highlighted; the selection needs the GUI
+$(BUILD)/%/spares.png: $(BUILD)/%/final.def flow/common/spare_picture.tcl
+	@echo "== $* spares picture"
+	@DESIGN=$* BUILD_DIR=$(BUILD)/$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init flow/common/spare_picture.tcl \
+	  > $(BUILD)/$*/picture_spares.log 2>&1 || (tail -20 $(BUILD)/$*/picture_spares.log; exit 1)
 
 # equivalence of the tile's last CI netlist (scan chains stitched) with its RTL
 .PHONY: equiv-tile

@@ -16,7 +16,7 @@ BENCH_DIR := $(BUILD)/bench
 
 # The ICG model is read where the kit keeps it.
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-# source list of the bench; the ECO's checks give the patched bench's
+# source list of the bench
 BENCH_FILES ?= tb/files.f
 BENCH_SOURCES := $(shell sed -e 's://.*::' $(BENCH_FILES))
 
@@ -74,8 +74,8 @@ RESET_X_DIR := $(BUILD)/reset_x
 RESET_X_SOURCES = $(call design_files,npe_top) rtl/models/fakeram_256x64.sv rtl/models/fakeram7_64x256.sv \
   tests/reset_x_tb.sv
 
-# plusargs of the reset run: the ECO's build adds +tap_idle_zero (release 1.3's idle value)
-RESET_X_ARGS ?=
+# plusargs of the reset run: +tap_idle_zero checks the tap lanes' idle value from cycle q + 2
+RESET_X_ARGS ?= +tap_idle_zero
 
 # $(call reset_x_run,SOURCES,LOG)
 define reset_x_run
@@ -122,8 +122,8 @@ reset-x-idle-bad:
 	then grep -h "^RESET X\|tap fields not 0" $(RESET_X_DIR)/idle_bad.log | cut -c1-240; echo "the reset run fails on a bad input, as it must"; \
 	else tail -n 20 $(RESET_X_DIR)/idle_bad.log; echo "the reset run failed, but not on the idle value"; exit 1; fi
 
-# The tap bus alone with random updates and resets, on the ECO's RTL: release 1.3's idle value
-# in every cycle from the first edge in reset on
+# The tap bus alone with random updates and resets: the idle value in every cycle from the first
+# edge in reset on, and every update delivered
 TAPBUS_IDLE_DIR := $(BUILD)/tapbus_idle
 TAPBUS_IDLE_SOURCES = $(filter %/npe_pkg.sv %/npe_clock_gate.sv %/npe_pipe_reg.sv %/npe_tapbus.sv,$(call design_files,npe_top)) \
   tests/tapbus_idle_tb.sv
