@@ -166,6 +166,16 @@ def edge_factor(rng, kind):
     return factor
 
 
+def saturating_factor(rng, sign_02, sign_12):
+    """A factor over the full 24-bit range, which the port accepts although the top never
+    loads one. Row 0's tiny diagonal hands row 1 inputs as large as its own entries, so that
+    row 1's new entry (1,2) or its passed input saturates, with the sign set by the entries."""
+    top = (1 << (model.ENTRY_BITS - 1)) - 1
+    return [[rng.randint(1, 16), -top + rng.randint(0, 255), sign_02 * (top - rng.randint(0, 255))],
+            [top - rng.randint(0, 255), sign_12 * (top - rng.randint(0, 255))],
+            [rng.randint(1, 4000)]]
+
+
 # cycle-exact tile at its ports
 
 class Expected:
@@ -482,6 +492,18 @@ def run_context():
     run.load(cycle + 2, 0, edge_factor(rng, "large"))
     cycle = run.stream(cycle + 5, cases.random_bits(rng, 2 * 120), tile=1, seed=501)
     cycle = run.save_all(run.settle(cycle))
+
+    # full-range factors: row 1's passed input saturates low and high, its entry (1,2) high
+    # and low, and row 2 takes the clamped input into the diagonal that the save reads out
+    cycle += 4
+    for pattern, signs in enumerate(((1, 1), (-1, -1), (-1, 1), (1, -1))):
+        run.load(cycle, pattern, saturating_factor(rng, *signs))
+        cycle += 2
+    cycle = run.issue_cycle(cycle + 3)
+    for pattern in range(4):
+        noise = [NOISE_MAX, rng.randint(-300, 300), rng.randint(-300, 300)]
+        run.vector(cycle + 4 * pattern, pattern % 2, pattern, noise)
+    cycle = run.save_all(run.settle(cycle + 16))
     run.length = cycle + 20
     return run
 

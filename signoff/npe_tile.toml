@@ -39,11 +39,6 @@ stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by location after global placement"
 
 [[coverage.exclude]]
-module = "npe_rotate_sum"
-text = ["if (rounded[SUM_W-FRACTION-1:ENTRY_W-1]"]
-reason = "sat24 of a rotated entry or passed input never acts: with 12-bit noise and k at most 10 every entry and passed input stays below 2^22 (Word widths in the specification); the model's worst full-scale sequences peak at 4,193,529"
-
-[[coverage.exclude]]
 module = "npe_scheduler"
 text = ["if (read_valid && stage_valid[stage]"]
 reason = "read_conflict feeds only the interlock assertion and is set only if the same-pattern interlock fails, which no input can make happen"

@@ -203,7 +203,7 @@ module npe_tb;
                     test_name, seed, clk_period, ring_period, ring_offset));
   endtask
 
-  // Unused words keep all ones, which no case word can be: stim bits 63:39,
+  // Unused words keep all ones, which no case word can be: stim bits 63:40,
   // tap bits 31:29 and ring bits 31:24 are zero, and cfg words are 16 bits.
   task automatic load_case();
     string base = {"tests/cases/", test_name};
@@ -296,14 +296,21 @@ module npe_tb;
     end
   end
 
+  // A stretch set while ring_clk is low lengthens the low phase after the next high one.
+  real ring_stretch = 0.0;
+
   initial begin
+    real stretch;
+
     wait (clocks_on);
     #(ring_offset);
     forever begin
       ring_clk = 1'b1;
+      stretch = ring_stretch;
+      ring_stretch = 0.0;
       #(ring_high);
       ring_clk = 1'b0;
-      #(ring_low);
+      #(ring_low + stretch);
     end
   end
 
@@ -921,6 +928,67 @@ module npe_tb;
       fail($sformatf("STATUS reads %h after rst_n, expected head 0 and no switch pending", status));
   endtask
 
+  // Timed writes at head-switch load points (head run). Stim bit 39 marks a load point, whose
+  // copy is made at the rising edge that samples the word before it. A write with no transfer in
+  // flight is staged within three ring cycles of its byte 3, so FORGET_K is written to another
+  // value and then back, with byte 3 61.5 ns ahead of that edge, and the switch must take the
+  // value written last. One stretched ring low phase places byte 3. Successive switches put it
+  // in successive residues of the ring cycle count modulo 3, because a transfer that started at
+  // that very edge would still carry the old value.
+  localparam int  LOAD_LEAD_CYCLES = 600;
+  localparam real LOAD_LEAD_NS = 61.5;
+
+  int load_points = 0;
+  int load_writes = 0;
+
+  task automatic load_point_write(input int load_cycle);
+    realtime     copy_edge = window_start_time + (load_cycle - 1) * clk_period;
+    realtime     target = copy_edge - LOAD_LEAD_NS;
+    realtime     start;
+    realtime     byte3_time;
+    logic [15:0] kept = shadow[1];
+    logic [15:0] other = (register_view(1, kept) == 16'd10) ? 16'd2 : 16'd10;
+    int          residue = load_points % 3;
+    int          wait_cycles = 2;
+    real         stretch;
+
+    load_points++;
+    ring_acquire();
+    ring_write(FORGET_K, other);
+    repeat (8)
+      @(negedge ring_clk);
+
+    // byte 3 of a write that starts j falling edges from here is sampled at rising edge
+    // ring_cycle + j + 4, and a stretch set now delays every edge from the second one on
+    start = $realtime;
+    while ((ring.ring_cycle + wait_cycles + 4) % 3 != residue)
+      wait_cycles++;
+    stretch = target - (start + ring_low + (wait_cycles + 3) * ring_period);
+    while (stretch >= 3.0 * ring_period) begin
+      wait_cycles += 3;
+      stretch -= 3.0 * ring_period;
+    end
+    if (stretch < 0.0) begin
+      fail($sformatf("load point in stim cycle %0d: too late to place a ring write", load_cycle));
+      ring_release();
+      return;
+    end
+    ring_stretch = stretch;
+    repeat (wait_cycles)
+      @(negedge ring_clk);
+    ring_write(FORGET_K, kept);
+    ring_release();
+
+    byte3_time = $realtime - ring_period - ring_high;
+    if (byte3_time < target - 0.01 || byte3_time > target + 0.01)
+      fail($sformatf("load point in stim cycle %0d: byte 3 at %0.3f ns, planned %0.3f ns",
+                     load_cycle, byte3_time, target));
+    else
+      load_writes++;
+    note($sformatf("load point in stim cycle %0d: byte 3 in ring cycle %0d, %0.1f ns ahead",
+                   load_cycle, ring.ring_cycle - 1, copy_edge - byte3_time));
+  endtask
+
   // stimulus
 
   int resets_in_stim = 0;
@@ -954,6 +1022,11 @@ module npe_tb;
       @(negedge clk);
       drive_word(word);
       stim_cycle = cycle;
+      if (test_name == "head" && cycle + LOAD_LEAD_CYCLES < stim_cycles
+          && stim[cycle + LOAD_LEAD_CYCLES][39])
+        fork
+          load_point_write(cycle + LOAD_LEAD_CYCLES);
+        join_none
       if (cycle == 0) begin
         window_origin = clk_count + 1;
         window_start_time = $realtime + clk_period / 2.0;
@@ -1177,6 +1250,9 @@ module npe_tb;
                      ring_steps_done, RING_STEPS));
     if ((test_name == "rst_main" || test_name == "rst_both") && resets_with_traffic == 0)
       fail("no stim reset is followed by traffic in its first cycle");
+    if (test_name == "head" && (load_points < 3 || load_writes != load_points))
+      fail($sformatf("head: %0d of %0d load points met by a timed ring write", load_writes,
+                     load_points));
     if (ring_writes_started != ring_total)
       fail($sformatf("stim started %0d of %0d ring writes", ring_writes_started, ring_total));
     if (status_checks != resets_in_stim)
