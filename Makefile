@@ -5,17 +5,13 @@ export FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
 
 # RTL of each level, in the order that its design file lists it. DESIGN_JSON_<level> names another
-# design file, as the checks of the ECO's top do.
+# design file.
 design_json = $(or $(DESIGN_JSON_$(1)),designs/$(1).json)
 json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 design_files = $(call json_files,$(call design_json,$(1)))
 
 TILE := $(BUILD)/npe_tile
 TOP := $(BUILD)/npe_top
-
-# ECO 1 of release 1.3: its patched sources and its top, built on release 1.2's
-ECO1 := $(BUILD)/eco1
-ECO1_DESIGN := designs/npe_top_eco1.json
 
 .PHONY: synth-tile place-tile route-tile views-tile synth-top place-top ci-flow
 .DELETE_ON_ERROR:
@@ -75,13 +71,9 @@ HANDOFF_FILES := npe_top.v npe_top.gds npe_top.lef $(HANDOFF_SDC) \
   $(foreach corner,$(VIEW_CORNERS),npe_top_$(corner).lib npe_top_$(corner).spef) \
   npe_tile.v npe_tile.gds npe_tile.lef $(foreach corner,$(VIEW_CORNERS),npe_tile_$(corner).lib npe_tile_$(corner).spef)
 
-handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(if $(ECO_BUILD),,handoff-eco1)
+handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 	@cd $(HANDOFF) && sha256sum $(HANDOFF_FILES) > SHA256SUMS
 	@echo "== npe_top hand-off in $(HANDOFF): $(words $(HANDOFF_FILES)) files"
-
-# the same views of the ECO's top, with the tile's, in a folder of their own
-handoff-eco1: eco1-views
-	@$(ECO1_MAKE) handoff HANDOFF=$(HANDOFF)/eco1
 
 # each corner's view and parasitics come with the abstract
 $(TOP)/views/npe_top_%.lib: $(TOP)/views/npe_top.lef ;
@@ -131,7 +123,7 @@ $(HANDOFF)/npe_tile_%.lib: $(TILE)/views/npe_tile_%.lib
 $(HANDOFF)/npe_tile_%.spef: $(TILE)/npe_tile_%.spef
 	$(handoff_copy)
 
-.PHONY: handoff handoff-eco1
+.PHONY: handoff
 
 # floorplan and scan targets on the placed tile, and once on a bad input, which must fail
 FLOORPLAN_CHECK := python3 flow/check_floorplan.py
@@ -143,6 +135,74 @@ floorplan-check-tile: $(TILE)/global_place.def
 	then echo "floorplan check passed a tile routed to M7"; exit 1; \
 	else grep -h "miss:" $(TILE)/bad_check.log; echo "floorplan check fails on a bad input, as it must"; fi
 
+# spare cells: every planned spare at its site, tied and unloaded, on each level's final DEF (on the
+# placed one until then), and once on two bad inputs, which must fail
+SPARES_CHECK := python3 flow/check_spares.py
+
+spares:
+	@$(SPARES_CHECK) npe_tile $(TILE)/$(TILE_STAGE).def flow/npe_tile/spare_sites.txt; tile=$$?; \
+	$(SPARES_CHECK) npe_top $(TOP)/$(TOP_STAGE).def flow/npe_top/spare_sites.txt --lef $(TILE)/views/npe_tile.lef; top=$$?; \
+	[ $$tile -eq 0 ] && [ $$top -eq 0 ]
+
+spares-check-tile: $(TILE)/global_place.def
+	$(SPARES_CHECK) npe_tile $< flow/npe_tile/spare_sites.txt
+
+# A copy of the tile with one spare moved a site east, and one whose spare inverter drives the
+# net of a flop's data pin.
+spares-bad: $(TILE)/global_place.def
+	@mkdir -p $(BUILD)/spares_bad
+	@awk '/^ *- spare_core0_0_inv0 / { moved = 1 } moved && match($$0, /\( [0-9]+ /) { \
+	  x = substr($$0, RSTART + 2, RLENGTH - 3); sub(/\( [0-9]+ /, "( " x + 54 " "); moved = 0 } { print }' \
+	  $(TILE)/global_place.def > $(BUILD)/spares_bad/moved.def
+	@! cmp -s $(TILE)/global_place.def $(BUILD)/spares_bad/moved.def || (echo "the moved copy did not change"; exit 1)
+	@if $(SPARES_CHECK) npe_tile $(BUILD)/spares_bad/moved.def flow/npe_tile/spare_sites.txt > $(BUILD)/spares_bad/moved.log; \
+	then echo "spare check passed a moved spare"; exit 1; \
+	elif grep -q "miss: spare_core0_0_inv0: at" $(BUILD)/spares_bad/moved.log; \
+	then grep -h "miss:\|^SPARES" $(BUILD)/spares_bad/moved.log; echo "spare check fails on a moved spare, as it must"; \
+	else cat $(BUILD)/spares_bad/moved.log; echo "spare check failed, but not on the moved spare"; exit 1; fi
+	@awk '/^NETS / { nets = 1 } \
+	  nets && !done && /\( [^ ]*_DFF[^ ]* D \)/ { sub(/\( [^ ]*_DFF[^ ]* D \)/, "& ( spare_core0_0_inv0 Y )"); done = 1 } { print }' \
+	  $(TILE)/global_place.def > $(BUILD)/spares_bad/driving.def
+	@! cmp -s $(TILE)/global_place.def $(BUILD)/spares_bad/driving.def || (echo "the driving copy did not change"; exit 1)
+	@if $(SPARES_CHECK) npe_tile $(BUILD)/spares_bad/driving.def flow/npe_tile/spare_sites.txt > $(BUILD)/spares_bad/driving.log; \
+	then echo "spare check passed a spare that drives a net"; exit 1; \
+	elif grep -q "miss: spare_core0_0_inv0: output Y drives" $(BUILD)/spares_bad/driving.log; \
+	then grep -h "miss:\|^SPARES" $(BUILD)/spares_bad/driving.log; echo "spare check fails on a driving spare, as it must"; \
+	else cat $(BUILD)/spares_bad/driving.log; echo "spare check failed, but not on the driving spare"; exit 1; fi
+
+# At the top, a plan without the groups of the north strip and over the context SRAMs, which must
+# fail on the distance from the north SRAMs' registers, and a copy whose spare ring flop hangs on a
+# leaf of the main clock.
+spares-top-bad: $(TOP)/final.def
+	@mkdir -p $(BUILD)/spares_bad
+	@grep -v ' ctxram[0-9] \| north[0-9_]* ' flow/npe_top/spare_sites.txt > $(BUILD)/spares_bad/far_plan.txt
+	@! cmp -s flow/npe_top/spare_sites.txt $(BUILD)/spares_bad/far_plan.txt || (echo "the plan copy did not change"; exit 1)
+	@if $(SPARES_CHECK) npe_top $< $(BUILD)/spares_bad/far_plan.txt --lef $(TILE)/views/npe_tile.lef > $(BUILD)/spares_bad/far.log; \
+	then echo "spare check passed a plan without the groups near the north SRAMs"; exit 1; \
+	elif grep -q "miss: flop .* from the nearest group" $(BUILD)/spares_bad/far.log; \
+	then grep -h "miss: flop\|^SPARES" $(BUILD)/spares_bad/far.log; echo "spare check fails on a far flop, as it must"; \
+	else cat $(BUILD)/spares_bad/far.log; echo "spare check failed, but not on the distance"; exit 1; fi
+	@awk '{ gsub(/ \( spare_ring_sdff0 CLK \)/, "") } !done && /^ *- clknet_leaf_[0-9]+_clk / { sub(/_clk /, "_clk ( spare_ring_sdff0 CLK ) "); done = 1 } \
+	  { print }' $< > $(BUILD)/spares_bad/ring_clock.def
+	@! cmp -s $< $(BUILD)/spares_bad/ring_clock.def || (echo "the clock copy did not change"; exit 1)
+	@if $(SPARES_CHECK) npe_top $(BUILD)/spares_bad/ring_clock.def flow/npe_top/spare_sites.txt --lef $(TILE)/views/npe_tile.lef \
+	  > $(BUILD)/spares_bad/ring_clock.log; \
+	then echo "spare check passed a ring spare flop on the main clock"; exit 1; \
+	elif grep -q "miss: spare_ring_sdff0: clock pin reaches clk, not the ring_clk port" $(BUILD)/spares_bad/ring_clock.log; \
+	then grep -h "miss:\|^SPARES" $(BUILD)/spares_bad/ring_clock.log; echo "spare check fails on a flop of the wrong clock, as it must"; \
+	else cat $(BUILD)/spares_bad/ring_clock.log; echo "spare check failed, but not on the clock"; exit 1; fi
+
+# The planned sites are generated from each level's groups and its rows and taps; the committed
+# plan must equal a fresh one.
+spare-plans: $(TILE)/global_place.def $(TOP)/global_place.def
+	@for level in npe_tile npe_top; do \
+	  python3 flow/spare_plan.py flow/$$level/spare_groups.txt $(BUILD)/$$level/global_place.def \
+	    --out $(BUILD)/$$level/spare_sites.txt > /dev/null || exit 1; \
+	  cmp flow/$$level/spare_sites.txt $(BUILD)/$$level/spare_sites.txt || { echo "$$level: the committed plan is stale"; exit 1; }; \
+	done; echo "spare plans: both levels equal a fresh plan"
+
+.PHONY: spares spares-check-tile spares-bad spares-top-bad spare-plans
+
 floorplan-check-top: $(TOP)/place.def
 	$(FLOORPLAN_CHECK) npe_top $< --settings flow/npe_top/place_settings.tcl --lef $(TILE)/views/npe_tile.lef \
 	  --chains 4 --tile-chains 48
@@ -152,15 +212,10 @@ floorplan-check-top: $(TOP)/place.def
 level_stage = $(if $(wildcard $(BUILD)/$(1)/final.def),final,place)
 TILE_STAGE = $(call level_stage,npe_tile)
 TOP_STAGE = $(call level_stage,npe_top)
-PROJECT_CHECKS := flat-timing shares scan-flush-tile scan-flush-top reset-x handoff-sdc liberty-check clock-balance-repeat
-BAD_INPUT_CHECKS := flat-timing-bad shares-bad scan-flush-bad reset-x-bad handoff-sdc-bad liberty-check-bad \
-  clock-balance-repeat-bad
-# The ECO's build checks release 1.3's idle value in the reset run and in a run of the tap bus
-# alone under random updates and resets, which also follows every update, and fails bad copies.
-ifdef ECO_BUILD
-PROJECT_CHECKS += tapbus-idle
-BAD_INPUT_CHECKS += reset-x-idle-bad tapbus-idle-bad tapbus-delivery-bad
-endif
+PROJECT_CHECKS := flat-timing shares spares spare-plans lef-pins scan-flush-tile scan-flush-top reset-x tapbus-idle \
+  handoff-sdc liberty-check clock-balance-repeat
+BAD_INPUT_CHECKS := flat-timing-bad shares-bad spares-bad spares-top-bad lef-pins-bad scan-flush-bad reset-x-bad reset-x-idle-bad \
+  tapbus-idle-bad tapbus-delivery-bad handoff-sdc-bad liberty-check-bad clock-balance-repeat-bad
 
 # flat timing: the sign-off runs' netlists and parasitics after routing, estimated ones before
 FLAT_STAGE = $(if $(wildcard $(TOP)/final.def),routed,placed)
@@ -277,7 +332,7 @@ liberty-check-bad: $(TOP)/views/npe_top.lef $(TILE)/views/npe_tile.lef
 
 # The clock balance repeats on its own result: the final top's flat skew is within 2 ps of what
 # the balance foretold, and a second pass on it gains at most 2 ps.
-CLOCK_BALANCE_CHECK := python3 flow/npe_top/clock_balance.py --check $(TOP)/clock_swaps.tcl --tolerance-ps 2
+CLOCK_BALANCE_CHECK := python3 flow/npe_top/clock_balance.py --check $(TOP)/clock_swaps.tcl --tolerance-ps 2 --min-gain-ps 0.1
 
 clock-balance-repeat: $(TOP)/clock_repeat/SS.txt
 	$(CLOCK_BALANCE_CHECK) $(TOP)/clock_repeat/SS.txt $(TOP)/clock_repeat/FF.txt --out $(TOP)/clock_repeat/swaps.tcl
@@ -326,8 +381,8 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
 # the landing checks
-ci: model-test signoff-ci-tile signoff-ci-top signoff-ci-eco1 eco1-bench-bad eco1-reset-x eco1-tapbus-idle ci-flow equiv-tile floorplan-check-tile early-tile \
-  early-top
+ci: model-test signoff-ci-tile signoff-ci-top reset-x reset-x-bad reset-x-idle-bad tapbus-idle tapbus-idle-bad \
+  tapbus-delivery-bad ci-flow equiv-tile floorplan-check-tile spares-check-tile spares-bad early-tile early-top
 
 .PHONY: floorplan-check-tile floorplan-check-top signoff-ci-tile signoff-ci-top model-test early-tile early-top ci
 
@@ -344,122 +399,45 @@ doc/images/npe_top_routed.png: $(TOP)/final.png
 doc/images/npe_tile_routed.png: $(TILE)/final.png
 	convert $< -resize 360x -strip $@
 
-doc/images/npe_top_eco1_area.png: $(ECO1)/npe_top/eco1_area.png
-	convert $< -resize 900x -strip $@
+doc/images/npe_top_spares.png: $(TOP)/spares.png
+	convert $< -resize 1080x -strip $@
+
+doc/images/npe_tile_spares.png: $(TILE)/spares.png
+	convert $< -resize 540x -strip $@
 
 pictures: doc/images/npe_top_placed.png doc/images/npe_tile_placed.png doc/images/npe_top_routed.png \
-  doc/images/npe_tile_routed.png doc/images/npe_top_eco1_area.png
+  doc/images/npe_tile_routed.png doc/images/npe_top_spares.png doc/images/npe_tile_spares.png
 
 .PHONY: pictures
 
-# ECO 1 of release 1.3, a quiet tap bus, on release 1.2's routed top
-# The patches apply to copies of the RTL and the benches in $(ECO1), which the ECO's design file
-# names. The ECO's top is built in $(ECO1)/npe_top beside a link to the tile, so that the rules of
-# the GDS, the views, the hand-off and the project checks serve it with BUILD=$(ECO1). There,
-# ECO_BUILD keeps its final database as the ECO script wrote it, and the start's clock balance
-# stands for its own; command-line variables reach the nested makes of the checks, where -o
-# options would not.
-ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1) ECO_BUILD=1 DESIGN_JSON_npe_top=$(ECO1_DESIGN) \
-  SIGNOFF_TILE_DIR=$(BUILD)/signoff/npe_tile SIGNOFF_TOP_DIR=$(BUILD)/signoff/npe_top_eco1 \
-  RESET_X_ARGS=+tap_idle_zero
-
-$(ECO1)/sources.ok: eco/eco1/rtl.patch eco/eco1/bench.patch $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv)
-	@rm -rf $(ECO1)/rtl $(ECO1)/tb && mkdir -p $(ECO1)
-	@cp -r rtl tb $(ECO1)/
-	@patch -p1 -s -d $(ECO1) < eco/eco1/rtl.patch
-	@patch -p1 -s -d $(ECO1) < eco/eco1/bench.patch
-	@touch $@
-
-$(ECO1)/npe_top/synth.v: $(ECO1)/sources.ok $(ECO1_DESIGN)
-
-eco1: $(ECO1)/npe_top/final.odb $(ECO1)/npe_top/synth.v
-	@$(ECO1_MAKE) $(ECO1)/npe_top/final.gds
-
-eco1-views: eco1
-	@$(ECO1_MAKE) $(ECO1)/npe_top/views/npe_top.lef
-
-.PHONY: eco1 eco1-views
-
-# The ECO's abstract keeps every pin of release 1.2's; a copy with one pin moved must fail.
+# Both levels keep release 1.3's pins: their abstracts against the pin lists of release 1.3's
+# views, and a copy with one pin moved, which must fail.
 LEF_PINS_CHECK := python3 flow/check_lef_pins.py
 
-eco1-lef-pins: eco1-views views-top
-	$(LEF_PINS_CHECK) $(TOP)/views/npe_top.lef $(ECO1)/npe_top/views/npe_top.lef
+lef-pins: views-tile views-top
+	$(LEF_PINS_CHECK) runs/release_1_3/npe_tile.pins $(TILE)/views/npe_tile.lef
+	$(LEF_PINS_CHECK) runs/release_1_3/npe_top.pins $(TOP)/views/npe_top.lef
 
-eco1-lef-pins-bad: eco1-views
-	@mkdir -p $(ECO1)/lef_pins_bad
+lef-pins-bad: views-top
+	@mkdir -p $(BUILD)/lef_pins_bad
 	@awk '/^  PIN det_tap_valid\[1\]$$/ { pin = 1 } pin && $$1 == "RECT" && !done { $$3 += 0.054; $$5 += 0.054; done = 1 } \
-	  /^  END / { pin = 0 } { print }' $(ECO1)/npe_top/views/npe_top.lef > $(ECO1)/lef_pins_bad/npe_top.lef
-	@! cmp -s $(ECO1)/npe_top/views/npe_top.lef $(ECO1)/lef_pins_bad/npe_top.lef || (echo "the bad copy did not change"; exit 1)
-	@if $(LEF_PINS_CHECK) $(TOP)/views/npe_top.lef $(ECO1)/lef_pins_bad/npe_top.lef > $(ECO1)/lef_pins_bad/check.log; \
+	  /^  END / { pin = 0 } { print }' $(TOP)/views/npe_top.lef > $(BUILD)/lef_pins_bad/npe_top.lef
+	@! cmp -s $(TOP)/views/npe_top.lef $(BUILD)/lef_pins_bad/npe_top.lef || (echo "the bad copy did not change"; exit 1)
+	@if $(LEF_PINS_CHECK) runs/release_1_3/npe_top.pins $(BUILD)/lef_pins_bad/npe_top.lef > $(BUILD)/lef_pins_bad/check.log; \
 	then echo "pin check passed an abstract with a moved pin"; exit 1; \
-	elif grep -q "miss: det_tap_valid\[1\]" $(ECO1)/lef_pins_bad/check.log; \
-	then grep -h "miss:\|^LEF PINS" $(ECO1)/lef_pins_bad/check.log; echo "pin check fails on a bad input, as it must"; \
-	else cat $(ECO1)/lef_pins_bad/check.log; echo "pin check failed, but not on the moved pin"; exit 1; fi
+	elif grep -q "miss: det_tap_valid\[1\]" $(BUILD)/lef_pins_bad/check.log; \
+	then grep -h "miss:\|^LEF PINS" $(BUILD)/lef_pins_bad/check.log; echo "pin check fails on a bad input, as it must"; \
+	else cat $(BUILD)/lef_pins_bad/check.log; echo "pin check failed, but not on the moved pin"; exit 1; fi
 
-# The four-state reset run of the ECO's RTL with release 1.3's idle value, and its bad input.
-eco1-reset-x: $(ECO1)/sources.ok
-	@$(ECO1_MAKE) reset-x reset-x-idle-bad
+.PHONY: lef-pins lef-pins-bad
 
-# The tap bus of the ECO's RTL alone, under random updates and resets, and its bad inputs.
-eco1-tapbus-idle: $(ECO1)/sources.ok
-	@$(ECO1_MAKE) tapbus-idle tapbus-idle-bad tapbus-delivery-bad
-
-.PHONY: eco1-reset-x eco1-tapbus-idle
-
-# The patched bench on release 1.2's RTL must fail on its new check.
-ECO1_BENCH_BAD := $(ECO1)/bench_on_release_1_2
-
-eco1-bench-bad: $(ECO1)/sources.ok
-	@mkdir -p $(ECO1_BENCH_BAD)
-	@sed -e 's|^tb/npe_tb.sv|$(ECO1)/tb/npe_tb.sv|' tb/files.f > $(ECO1_BENCH_BAD)/files.f
-	@! cmp -s tb/files.f $(ECO1_BENCH_BAD)/files.f || (echo "the bench list did not change"; exit 1)
-	@$(MAKE) --no-print-directory bench-verilator-workload BENCH_DIR=$(ECO1_BENCH_BAD) BENCH_FILES=$(ECO1_BENCH_BAD)/files.f \
-	  > $(ECO1_BENCH_BAD)/check.log 2>&1; \
-	if grep -q "tap fields not 0" $(ECO1_BENCH_BAD)/verilator/workload.log; \
-	then grep -h -m 1 "tap fields not 0" $(ECO1_BENCH_BAD)/verilator/workload.log; \
-	  echo "the patched bench fails on release 1.2's RTL, as it must"; \
-	else tail -20 $(ECO1_BENCH_BAD)/check.log; echo "the patched bench did not fail on its new check"; exit 1; fi
-
-# Release 1.2 still builds to run 27's files; the ECO's top in their place must fail.
-DIGEST_CHECK := python3 flow/gds_digest.py --check runs/release_1_2.sha256
-
-release-1-2-digests: route-tile route-top
-	$(DIGEST_CHECK) --root $(BUILD)
-
-release-1-2-digests-bad: eco1
-	@if $(DIGEST_CHECK) --root $(ECO1) > $(ECO1)/digests_bad.log; \
-	then echo "digest check passed the ECO's top as release 1.2's"; exit 1; \
-	elif grep -q "miss: npe_top/final.def" $(ECO1)/digests_bad.log; \
-	then grep -h "miss:\|^DIGESTS" $(ECO1)/digests_bad.log; echo "digest check fails on a bad input, as it must"; \
-	else cat $(ECO1)/digests_bad.log; echo "digest check failed, but not on the top's DEF"; exit 1; fi
-
-.PHONY: eco1-lef-pins eco1-lef-pins-bad eco1-bench-bad release-1-2-digests release-1-2-digests-bad
-
-signoff-ci-eco1: $(ECO1)/sources.ok
-	$(SIGNOFF) run signoff/npe_top_eco1.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci-npe_top_eco1
-
-.PHONY: signoff-ci-eco1
-
-# Every level from its sources to GDS, the ECO included, the sign-off command on each, then the
-# project's own checks on release 1.2 and on the ECO's top; every step runs, and the target fails
-# if any of them failed. The ECO top's sign-off runs beside release 1.2's checks, which read none
-# of its files, and its report follows theirs.
-ECO1_SIGNOFF_LOG := $(BUILD)/signoff/npe_top_eco1.log
-
-signoff: route-tile views-tile route-top eco1
+# Every level from its sources to GDS, the sign-off command on each, then the project's own
+# checks; every step runs, and the target fails if any of them failed.
+signoff: route-tile views-tile route-top views-top
 	@status=0; \
 	$(SIGNOFF) run signoff/npe_tile.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/npe_tile || status=1; \
 	$(SIGNOFF) run signoff/npe_top.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/npe_top || status=1; \
-	echo "== sign-off of the ECO's top, beside the project checks of release 1.2"; \
-	$(SIGNOFF) run signoff/npe_top_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/npe_top_eco1 \
-	  > $(ECO1_SIGNOFF_LOG) 2>&1 & eco_signoff=$$!; \
 	$(MAKE) -k project-checks || status=1; \
-	wait $$eco_signoff || status=1; \
-	echo "== sign-off of the ECO's top"; cat $(ECO1_SIGNOFF_LOG); \
-	echo "== project checks of the ECO's top"; \
-	$(ECO1_MAKE) -k project-checks || status=1; \
-	$(MAKE) -k eco1-lef-pins eco1-lef-pins-bad eco1-bench-bad release-1-2-digests release-1-2-digests-bad || status=1; \
 	exit $$status
 
 .PHONY: signoff

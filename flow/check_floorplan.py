@@ -9,7 +9,7 @@ import os
 import re
 import sys
 
-KIT = "/opt/orfs/flow/platforms/asap7"
+KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 # targets of the specification (Floorplan, Clocks and test)

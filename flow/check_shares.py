@@ -73,12 +73,17 @@ def main():
     area = 0.0
     hold_cells = 0
     hold_area = 0.0
+    spares = 0
     unknown = set()
     for instance, master in components:
         if master not in sizes:
             unknown.add(master)
             continue
         if classes.get(master, "").startswith("BLOCK") or PHYSICAL_MASTER.fullmatch(master):
+            continue
+        # Spare cells stay out of both shares, so that they do not dilute them.
+        if instance.startswith("spare_"):
+            spares += 1
             continue
         width, height = sizes[master]
         cells += 1
@@ -115,7 +120,7 @@ def main():
     if hold_share >= HOLD_AREA_BELOW:
         misses.append(f"hold buffer share {100 * hold_share:.2f}% of cell area, not under {100 * HOLD_AREA_BELOW:.0f}%")
 
-    print(f"cells: {cells}, cell area {area:.1f} um2 (taps, fill, decaps and macros aside)")
+    print(f"cells: {cells}, cell area {area:.1f} um2 (taps, fill, decaps, macros and {spares} spares aside)")
     print(f"slvt: {slvt} cells, {100 * slvt_share:.2f}% of cells")
     print(f"hold buffers: {hold_cells} cells, {hold_area:.1f} um2, {100 * hold_share:.2f}% of cell area")
     for line in misses:

@@ -95,5 +95,5 @@ reason = "scan inputs run straight to the tiles' chains, which functional mode d
 
 [[allow]]
 what = "constant_output"
-names = ["det_tap_pattern[4]", "det_tap_pattern[9]"]
-reason = "bit 4 of a lane's pattern names the tile row, which the lane fixes (lane 0 the bottom row, lane 1 the top row); the interface keeps the full 5-bit pattern on both lanes"
+names = ["det_tap_pattern[4]"]
+reason = "bit 4 of a lane's pattern is the tile row while the lane carries an update and 0 while it is idle, so lane 0's (the bottom row) is 0 in every cycle; the interface keeps the full 5-bit pattern on both lanes"

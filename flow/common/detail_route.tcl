@@ -26,3 +26,5 @@ if {[info exists routed_hold_margin]} {
 }
 
 write_db $build_dir/detail_route.odb
+write_def $build_dir/detail_route.def
+write_verilog $build_dir/detail_route.v

@@ -5,7 +5,7 @@ source flow/common/trace.tcl
 source flow/$design/scan_settings.tcl
 source flow/$design/place_settings.tcl
 
-load_stage scan
+load_stage spares
 set_dont_use $dont_use_cells
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -47,6 +47,8 @@ if {[llength $free_inputs] != [llength $free_outputs]} {
 set scan_flops [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  # spare flops stay off the chains
+  if {[string match spare_* [$inst getName]]} continue
   dict lappend scan_flops [clock_root [$inst findITerm CLK]] $inst
 }
 

@@ -68,6 +68,7 @@ def main():
     parser.add_argument("--pairs", type=int, default=30, help="best single moves tried in pairs")
     parser.add_argument("--check", help="swaps of an earlier pass, whose foretold skew these tables must repeat")
     parser.add_argument("--tolerance-ps", type=float, default=2.0)
+    parser.add_argument("--min-gain-ps", type=float, default=0.5, help="least gain that a move must bring")
     args = parser.parse_args()
 
     tables = {"SS": read_table(args.slow), "FF": read_table(args.fast)}
@@ -88,16 +89,65 @@ def main():
         return trial
 
     def better(value, best):
-        return value[0] < best[0] - 0.5 or (abs(value[0] - best[0]) <= 0.5 and value[1] < best[1] - 0.5)
+        gain = args.min_gain_ps
+        return value[0] < best[0] - gain or (abs(value[0] - best[0]) <= gain and value[1] < best[1] - gain)
 
     # A swap that makes an SRAM clock later at either corner is left out, since the SRAM's lead
     # on the registers covers its inputs' hold.
     moves = sorted(move for move in tables["SS"][1]
                    if all(max(swaps[move][2].values(), default=0.0) <= 0.5 for _, swaps in tables.values()))
 
+    by_group = {}
+    for move in moves:
+        for group in tables["SS"][1][move][1]:
+            by_group.setdefault(group, []).append(move)
+
+    def tail_bundle(choice, side):
+        """Each group at the worse corner's early (or late) extreme takes the move that lifts its
+        early arrival (or lowers its late one) the most, all together."""
+        corner = max(tables, key=lambda name: skew(*tables[name], choice))
+        groups, swaps = tables[corner]
+        late, early = arrivals(groups, swaps, choice)
+        if side == "early":
+            edge = min(early.values())
+            tail = [group for group, value in early.items() if value <= edge + args.min_gain_ps * 5]
+        else:
+            edge = max(late.values())
+            tail = [group for group, value in late.items() if value >= edge - args.min_gain_ps * 5]
+        # a move may not push any group past the other extreme at either corner
+        bounds = {}
+        for name, (table_groups, table_swaps) in tables.items():
+            table_late, table_early = arrivals(table_groups, table_swaps, choice)
+            bounds[name] = (table_late, table_early, max(table_late.values()), min(table_early.values()))
+
+        def keeps_bounds(move):
+            for name, (table_groups, table_swaps) in tables.items():
+                table_late, table_early, top, bottom = bounds[name]
+                for moved, (delta_late, delta_early) in table_swaps[move][1].items():
+                    if side == "early" and table_late[moved] + delta_late > top:
+                        return False
+                    if side == "late" and table_early[moved] + delta_early < bottom:
+                        return False
+            return True
+
+        bundle = []
+        index = 1 if side == "early" else 0
+        sign = 1 if side == "early" else -1
+        for group in tail:
+            options = [move for move in by_group.get(group, [])
+                       if move[0] not in choice and sign * swaps[move][1][group][index] > 0 and keeps_bounds(move)]
+            if not options:
+                continue
+            pick = max(options, key=lambda move: sign * swaps[move][1][group][index])
+            if all(pick[0] != other[0] for other in bundle):
+                bundle.append(pick)
+        return apply(choice, bundle) if bundle else None
+
     # Single moves, the best first, while one lowers the worse corner's skew, or at equal worst
-    # the sum of both, by 0.5 ps or more; then pairs of the most promising single moves, since
-    # two tiles or two branches at the extremes may have to move together.
+    # the sum of both, by the least gain or more; then the groups at either extreme moved
+    # together, since several branches may stand within a few tenths of a ps of it; then pairs
+    # of the most promising single moves, since two tiles or two branches at the extremes may
+    # have to move together.
     choice = {}
     best = cost(choice)
     start = best
@@ -105,6 +155,11 @@ def main():
         scored = sorted((cost(apply(choice, [move])), move) for move in moves)
         if scored and better(scored[0][0], best):
             best, choice = scored[0][0], apply(choice, [scored[0][1]])
+            continue
+        bundled = [trial for trial in (tail_bundle(choice, "early"), tail_bundle(choice, "late")) if trial is not None]
+        bundled = sorted((cost(trial), sorted(trial.items())) for trial in bundled)
+        if bundled and better(bundled[0][0], best):
+            best, choice = bundled[0][0], dict(bundled[0][1])
             continue
         found = None
         for pair in itertools.combinations([move for _, move in scored[:args.pairs]], 2):
@@ -118,7 +173,7 @@ def main():
         best, choice = found
 
     with open(args.out, "w") as handle:
-        handle.write("# Generated by flow/npe_top/clock_balance.py from flat timing of the routed top:\n")
+        handle.write("# Generated by flow/npe_top/clock_balance.py from timing of the routed level:\n")
         for corner, (groups, swaps) in tables.items():
             handle.write(f"# {corner} skew {skew(groups, swaps, {}):.1f} ps before, "
                          f"{skew(groups, swaps, choice):.1f} ps with these swaps\n")
