@@ -19,7 +19,10 @@ if {![llength [lsearch -all [lmap inst [$block getInsts] { $inst getName }] spar
 select -type Inst -name spare_* -highlight 0
 
 # cells and macros without the wires, so that the groups stand out
-save_image -resolution [expr {$design eq "npe_top" ? 0.25 : 0.06}] \
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
+  -resolution [expr {$design eq "npe_top" ? 0.25 : 0.06}] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Nets/Signal false} \
   -display_option {Nets/Clock false} $build_dir/spares.png
 exit

@@ -36,19 +36,26 @@ foreach bterm [$block getBTerms] {
 # Shift mode is timed at sign-off only. A chain that starts at a top register takes its scan
 # input from a port whose delay counts from the registers' mean clock arrival, so the first
 # register's hold needs a delay line in front of it.
+# The port's net may reach the register through several buffers: the port buffer and those that
+# slew repair put on a long wire from a pin that stays where release 1.3 had it.
 foreach bterm [$block getBTerms] {
   if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
-  set net [$bterm getNet]
+  set nets [list [$bterm getNet]]
   set first ""
-  foreach iterm [$net getITerms] {
-    if {[is_buffer $iterm]} {
-      foreach out [[$iterm getInst] getITerms] {
-        if {[$out isOutputSignal]} { set net [$out getNet] }
+  set depth 0
+  while {[llength $nets] && $first eq "" && [incr depth] <= 16} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} { set first "[[$iterm getInst] getName]/SI" }
+        if {[$iterm isInputSignal] && [is_buffer $iterm]} {
+          foreach out [[$iterm getInst] getITerms] {
+            if {[$out isOutputSignal]} { lappend next [$out getNet] }
+          }
+        }
       }
     }
-  }
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} { set first "[[$iterm getInst] getName]/SI" }
+    set nets $next
   }
   if {$first eq ""} continue
   for {set stage 0} {$stage < $scan_delay_stages} {incr stage} {
