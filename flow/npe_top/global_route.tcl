@@ -106,6 +106,47 @@ foreach pin $ends {
   incr narrow_buffers
 }
 puts "ends within the hold margin: $narrow_buffers buffers"
+
+# output port nets
+# A cell that reads one output port's net and drives another port makes the timing model follow
+# a path from port to port, which made the model's late clock to output at det_tap_pattern[9]
+# 391 ps longer than flat timing (its buffer read det_tap_valid[1]'s net). Such a cell takes
+# the net ahead of the first port's buffer instead.
+proc drives_output_port {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach bterm [[$iterm getNet] getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { return 1 }
+    }
+  }
+  return 0
+}
+set moved_loads 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+  set net [$bterm getNet]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal] && [drives_output_port [$iterm getInst]]} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} continue
+  if {$driver eq "" || ![is_buffer $driver]} {
+    error "output port [$bterm getName] feeds another port, and no buffer drives it"
+  }
+  set source [[[$driver getInst] findITerm A] getNet]
+  foreach iterm $loads {
+    puts "output port [$bterm getName]: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved ahead of its buffer"
+    $iterm disconnect
+    $iterm connect $source
+    incr moved_loads
+  }
+}
+puts "output port nets: $moved_loads loads moved ahead of their port buffers"
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repaired.rpt
