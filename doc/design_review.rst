@@ -11,7 +11,13 @@ and D4 come from a review of the clock plan of release 1.2, by a reviewer who
 had no part in it, against the requirements and the plan alone. E1 to E3 come
 from a review of the plan of ECO 1 (a quiet tap bus, release 1.3), by a
 reviewer with no part in it, against the requirements, the interface's tap
-outputs and main reset, and the ECO plan.
+outputs and main reset, and the ECO plan. S1 to S9 come from a review of
+release 2.0's spare-cell plan and of the fold of ECO 1 into the RTL, by a
+reviewer with no part in either, against the requirements, the plan, the flow
+scripts and a first routed tile and top with spares. M1 to M4 are the mutants
+that the sign-off command's draw left on release 2.0's RTL, each with its test
+or the argument that no input sequence at the level's ports can tell it from
+the design.
 Every fix below is part of the *Wroxham-NPE specification* and the
 *Wroxham-NPE interface specification*.
 
@@ -148,7 +154,7 @@ RTL, the four-buffer trunk), whose record gives the report lines.
      - The interface specification still said that an idle lane's fields carry no meaning, and nothing in it said that ``det_tap_pattern[9]`` follows ``det_tap_valid[1]``. A lane with ``det_tap_coef`` not 0 and its valid at 0 broke no written rule at the ports, though the interface is what the bench and the integrator work from.
      - Serious
      - The interface states the idle value (every field 0 while the lane's valid is 0, from ``q + 2`` of a main reset on), marked as release 1.3's, in the port table, the budgets paragraph and Tap outputs, with bit 9 equal to ``det_tap_valid[1]`` and bit 4 at 0.
-     - The bench's added check (``tap fields not 0``), written from that text: fails on release 1.2's RTL (``make eco1-bench-bad``) and passes every run on the patched RTL and the ECO's final netlist in the ECO top's sign-off run. The four-state reset run of the ECO's RTL checks the same value from cycle ``q + 2`` of the start reset, which the bench does not see, and fails on release 1.2's RTL and on a lane bit without its valid (``make eco1-reset-x``); the tap bus alone under random updates and resets checks it in every cycle from the first edge in reset, and fails on a last station without its own clear (``make eco1-tapbus-idle``)
+     - The bench's added check (``tap fields not 0``), written from that text: failed on release 1.2's RTL (release 1.3's ``make eco1-bench-bad``) and passes every run on the RTL and the final netlist, in the RTL since release 2.0. The four-state reset run checks the same value from cycle ``q + 2`` of the start reset, which the bench does not see, and fails on a lane bit without its valid (``make reset-x reset-x-idle-bad``); the tap bus alone under random updates and resets checks it in every cycle from the first edge in reset, and fails on a last station without its own clear (``make tapbus-idle tapbus-idle-bad``)
    * - E2
      - The plan said that the outputs keep their timing arcs. ``det_tap_pattern[9]``, driven from a tie cell in release 1.2, has no arc in its Liberty and gains one through the port buffer of ``det_tap_valid[1]``, and both ``det_tap_valid`` nets gain an input (about 17 to 20 um of wire to the OR gate), on the two worst output paths (+226.6 and +251.2 ps at SS in run 27).
      - Minor
@@ -159,7 +165,71 @@ RTL, the four-buffer trunk), whose record gives the report lines.
      - Minor
      - The specification and the interface define the idle value from a main reset on; the block needs a main reset after scan test in any case. The design is not changed.
      - Scan flush of the ECO top (shift unchanged through every chain); the bench's check starts from a main reset
-
+   * - S1
+     - The first routed top with spares left 80 of its 2,280 flops more than 40 um from any group, the worst 85.2 um (``u_ctx.g_rdata[7]``): the context port's registers beside the SRAMs had no group near them, since the context control's group stands in the central channel and the plan's grid dropped, without a word, every point that fell on an SRAM. CI checks the tile alone, so only a whole run of the top shows this.
+     - Serious
+     - A spread group over each context SRAM, in the gap to its tile, beside the context port's registers, and field groups on a 45 um grid in the south and north strips. The generator writes every grid point that it leaves out into the plan. ``make spares`` checks the distance on the routed top in ``make signoff``, against 60 um at the top (Spare cells in the specification says why not 40).
+     - ``make spares`` on both routed levels (run 34: 12.4 um in the tile, 59.7 um at the top, where the first routed top had 85.2 um), and ``make spares-top-bad``, whose plan without the group over SRAM 6 fails on the distance
+   * - S2
+     - The ring group was split over two rows 29.7 um apart: the channel between tiles 0 and 1 is 7.9 um wide, and the generator looked for one free run for each half of the group, with no bound across the rows. The ring group's flops sat in the central channel on a tie net 30 um long.
+     - Minor
+     - The generator places each cell on the free sites nearest the anchor, within 3 um across the rows and 12 um along them, filling the next row when one is full.
+     - The plan: every group lies within 6.7 um along and two rows across; ``make spare-plans`` regenerates it and compares
+   * - S3
+     - The bus group held 24 AND gates, two NAND and inverter pairs short of the 28 that release 1.3's change needs on a lane.
+     - Minor
+     - 28 AND gates in each bus group.
+     - The worked case in the integration notes (Metal-only changes), on paper
+   * - S4
+     - The spare check passed a spare flop whose clock pin was on any net with a driver: a leaf of the other clock, a data net or the clock port's own net. The clock of a group came from its name alone.
+     - Minor
+     - The plan gives each group's clock. The check traces each spare flop's clock through buffers and inverters to a port, which must be that clock's, and once the tree is built the flop must hang on a leaf of it.
+     - ``make spares-top-bad``: a copy with a ring spare flop on a leaf of ``clk`` fails on that flop
+   * - S5
+     - Once a change uses a spare, the spare check fails on it by design, and nothing said which spares a change used.
+     - Minor
+     - The check takes a list of used spares, which it holds to their sites alone. The integration notes say how a change uses it.
+     - Not run: no metal-only change has been made on release 2.0
+   * - S6
+     - The hold-buffer and SLVT shares counted the spares in their denominators, which lowered the top's hold-buffer share from 7.36% to 7.11% on the first routed top.
+     - Minor
+     - The shares leave the spares out of both the count and the area.
+     - ``make shares`` on both routed levels (run 34: hold buffers 3.73% of the tile's cell area and 5.03% of the top's, spares aside)
+   * - S7
+     - Some leaves of the trees clock spare flops only, and every spare flop is clocked in every cycle. The power and IR drop of release 1.2 no longer describe the block.
+     - Minor
+     - The top's groups in the open strips, away from its registers, have no flops (field groups). The release run measures power and IR drop again.
+     - Sign-off power and IR of both levels in the release run (run 34: 203.7 mW against 201.7 mW in run 31, the top's clock 2.26 against 1.97 mW and each tile's 3.74 against 3.60 mW; IR drop 1.77% at the top and 0.35% in the tile, within 2% and 1%)
+   * - S8
+     - A spare flop has no reset, and the four-state reset run reads the RTL, so a change that uses a spare flop as state and forgets its reset would pass it.
+     - Minor
+     - The integration notes say that a change adds the reset as logic at the flop's D pin and builds an enable as a hold loop; such a change needs a four-state run of its netlist.
+     - Not run: no metal-only change has been made on release 2.0
+   * - S9
+     - ``make spares-bad`` named one DEF and edited another, and the kit's path was fixed in the scripts.
+     - Minor
+     - The bad inputs are made from the tile's placed DEF, which the target names, and the scripts read the kit from ``FLOW_HOME``.
+     - ``make spares-bad``, in CI
+   * - M1
+     - The sign-off command's draw on the folded RTL left the ring node's ``config_pending`` kept at 1 after a configuration starts. The ring side then sends the configuration again every three ring cycles, and a ring write that lands on the edge of such a send is staged about 64 ns after its byte 3, where the interface promises 60 ns. No run wrote the ring close enough to a head switch's copy to see it.
+     - Minor
+     - The head run writes ``FORGET_K`` to another value and back before each head switch, with byte 3 61.5 ns before the copy edge, in a new ring-cycle residue each time, and the switch must take the value written last.
+     - Head run (the mutant fails it); the bench's own check that every load point got its write
+   * - M2
+     - The tile's draw left the rotation's negative saturation at 24 bits stuck: the top never loads an entry above 2^22, but the tile's context port accepts one.
+     - Minor
+     - The tile's context run loads four factors at full range and sends one vector each, which saturates in both directions.
+     - Tile's context run (the mutant fails it); tile coverage without its former exclusion
+   * - M3
+     - Survivors of both draws that make a pipeline bank load more often or skip its load in reset: a clock-gate enable stuck at 1 (tile 7's scheduler metadata bank), a clock gate's test pin inverted (tile), and the ``~rst_n`` terms of clock-gate enables (three in the top's draw, five in the tile's).
+     - Minor
+     - None in the design. Every reader of such a bank is qualified by the valid of the next stage, which moves one stage a cycle and which reset clears, so the extra or missing load changes the bank only in cycles in which nothing reads it. For the tile's ``u_rotate_input.u_result_reg`` the changed value does reach row 2's operand of rotation position 1, which is idle for row 2.
+     - The argument, worked from the RTL and not run as a proof (the sign-off command's proof gave up on each within its time)
+   * - M4
+     - Survivors of the top's draw that no port sequence reaches: the tap bus's ``insert`` stuck at 1, the configuration's clock-gate reset term stuck at 0, and tile 7's ``busy_slots`` without reset; and of the tile's draw, rotation position 2 also active for row 1.
+     - Minor
+     - None in the design. The tap bus and every tile keep one phase after any reset, so a tile's taps arrive just before an insert cycle and forcing the insert changes nothing. The configuration differs in the first reset cycle only, and the tiles keep the value of their last reset edge, the reset value for any reset of three cycles or more. Tile 7's stale count of at most 3 runs out by ``r + 18``, before the first vector that can reach column 3 after a reset issues. Row 1's results of position 2 are ignored by the register file and dropped by back-substitution, and row 0's carry their own values.
+     - The arguments, worked from the RTL and not run as proofs; the tap bus run (a project check) kills ``insert`` stuck at 1, since it drives taps in any cycle
 The review also worked the following through and found them sound: the row
 schedule with at most one read, one write-back and one boundary start per
 cycle, the queue and interlock on order-5 de Bruijn bits, the tap bus with one

@@ -11,40 +11,26 @@ power the two instances. The ports and registers are specified in the
 *Wroxham-NPE interface specification* and the design in the *Wroxham-NPE
 specification*.
 
-Release 1.2 of the block comes from run 27, and both levels are signed off.
-Run 27 built both levels, tile and top, from a clean checkout of commit df49e67
-with the frozen RTL, ran the whole sign-off on each level and then the
-project's checks, gathered the hand-off views, and applied the sign-off
-command's release bars at both levels, which pass. What changed from release
-1.1 is the clock structure of both levels, with a balance after routing at the
-top, and the top's power, which is now taken over the steady window of its
-workload run. The RTL, constraints and testbenches are unchanged, but the
-layouts of run 27 replace those of release 1.1 (run 22), so every figure below
-comes from run 27 and names it. Figures that rest on the SRAM models, which have
-a typical view only, are estimates.
-
-Release 1.3 of the block is release 1.2 with one engineering change, ECO 1:
-every field of a tap lane now reads 0 while the lane's ``det_tap_valid`` is 0
-(see Detector interface timing). The change was made by a script on release
-1.2's routed top, which added 60 cells beside the tap bus's last stations and
-rewired 124 nets, and moved no other cell or wire. Run 31 built release 1.2
-again from a clean checkout of commit 4e0f757 (to run 27's files), made the ECO
-on it, signed off the tile, release 1.2's top and the ECO's top, and applied
-the release bars to the tile and the ECO's top, which pass. The release 1.3
-views are those of the ECO's top, in ``build/handoff/eco1``. Its pins, outline,
-clock tree and placement are release 1.2's, its abstract equals release 1.2's
-byte for byte, and every figure below that names run 27 holds for it too
-(run 31 gave each again), except where a release 1.3 figure is given beside it.
+Release 2.0 of the block comes from run 34, a clean checkout of commit
+5d8578c with an empty build folder, and both levels are signed off. It has
+release 1.3's function, ports, pins, pin order and outlines, with the quiet tap
+lanes of release 1.3 now built from the RTL, and both levels laid out again
+with spare cells for later changes in metal alone (see Metal-only changes).
+Every figure below names its run; those of run 34 describe release 2.0. Where
+a figure still names run 27 (release 1.2) or run 31 (release 1.3), it was not
+taken again for release 2.0, and the release record
+(``runs/12_release_2_0.rst``) gives the run 34 figure beside release 1.3's
+where one exists. Figures that rest on the SRAM models, which have a typical
+view only, are estimates.
 
 Hand-off views
 ==============
 
-``make handoff`` gathers the views of release 1.2 into ``build/handoff`` and
-those of release 1.3 (the ECO's top) into ``build/handoff/eco1``, the same
-files in each, and writes ``SHA256SUMS`` for each folder. The abstract of
-release 1.3 has every pin of release 1.2's, in the same place (``make
-eco1-lef-pins``). The tile's own views come along for reference and for
-flat timing. The SoC needs only those of the top.
+``make handoff`` gathers the views of release 2.0 into ``build/handoff`` and
+writes ``SHA256SUMS``. Both abstracts have every pin of release 1.3's, in the
+same place (``make lef-pins`` against the pin lists in ``runs/release_1_3``).
+The tile's own views come along for reference and for flat timing. The SoC
+needs only those of the top.
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +80,8 @@ registers, not from the clock pin. The mean is taken over the rising-edge
 registers of the top level on that clock, each midway between its early and
 late arrival with the 5% derate, on the built tree. The tiles, the SRAMs and
 the clock gates are left out. The figures below are the sign-off command's, on
-its own extraction of the routed top (run 27, commit df49e67).
+its own extraction of the routed top (run 34, commit 5d8578c; release 1.3's
+were 461.3, 355.5 and 298.5 ps for ``clk``).
 
 .. list-table:: Mean clock arrival at the registers (ps)
    :header-rows: 1
@@ -105,13 +92,13 @@ its own extraction of the routed top (run 27, commit df49e67).
      - TT
      - FF
    * - ``clk``
-     - 461.3
-     - 355.5
-     - 298.5
+     - 467.0
+     - 363.1
+     - 307.5
    * - ``ring_clk``
-     - 188.2
-     - 146.0
-     - 123.0
+     - 177.6
+     - 137.2
+     - 115.0
 
 The detector must be clocked so that its own registers see ``clk`` at that
 same mean arrival, at every corner. In other words, the SoC's tree balances
@@ -119,15 +106,16 @@ the ``clk`` pin of each instance as a sink whose insertion delay is the
 figure above, against the detector's registers. The ``det_`` budgets assume no
 offset between the two. An offset of ``d`` either way takes ``d`` from the
 setup margin of one direction and from the hold margin of the other. The 105
-registers on the ``det_`` paths lie within 7.8 ps of the mean at SS and within
-9.9 ps at FF (sign-off timing of run 27), so the mean is a fair stand-in for
+registers on the ``det_`` paths lie within 5.1 ps of the mean at SS and within
+6.9 ps at FF (sign-off timing of run 34), so the mean is a fair stand-in for
 each of them.
 
-Across both levels every flop sees at most 507.3 ps of insertion delay at SS
-and 346.8 ps at FF, and the skew over all flops is 86.3 ps at SS and 78.8 ps at
-FF in the functional mode, 85.8 and 73.6 ps in shift (flat timing of run 27,
-commit df49e67). Both meet the limits of 600 ps and 100 ps. The skew also meets
-the release's own aim of 90 ps, at SS with 3.7 ps to spare.
+Across both levels every flop sees at most 512.3 ps of insertion delay at SS
+and 353.9 ps at FF, and the skew over all flops is 85.0 ps at SS and 80.0 ps at
+FF in the functional mode, 84.8 and 73.7 ps in shift (flat timing of run 34,
+commit 5d8578c; release 1.3 had 507.3 and 346.8 ps of insertion and 86.3 and
+78.8 ps of skew). Both meet the limits of 600 ps and 100 ps. The skew also
+meets the aim of 90 ps, at SS with 5.0 ps to spare.
 
 Detector interface timing
 =========================
@@ -139,7 +127,7 @@ input and 5 fF on each output, with 30 ps of setup and 10 ps of hold
 uncertainty and 5% derate early and late.
 
 For example, at SS a detector register launches a sample at its own clock
-edge, 461.3 ps after the edge at the ``clk`` pin, and the sample may reach the
+edge, 467.0 ps after the edge at the ``clk`` pin, and the sample may reach the
 ``det_smp_data`` pins up to 400 ps after that. In the other direction a tap
 leaves a block register at about the same arrival and reaches the ``det_tap``
 pins within 1000 - 450 - 30 = 520 ps, which leaves 450 ps for the SoC's wiring
@@ -149,50 +137,63 @@ There is no back-pressure on any port: the detector must take every
 ``det_tap`` output and ``det_head_busy`` change in the cycle in which it is
 offered.
 
-From release 1.3 on, a lane's ``det_tap_pattern`` and ``det_tap_coef`` read 0
-in every cycle in which its ``det_tap_valid`` is 0, from cycle ``q + 2`` of a
-main reset on (``q`` being the first cycle with ``rst_n`` low), so the detector
-may check the idle value. ``det_tap_pattern[9]`` then equals
-``det_tap_valid[1]`` and is no longer a constant, so the release 1.3 Liberty
-views carry a clock-to-output arc for it. The change moved the output slacks a
-little (sign-off timing of run 31; release 1.2's are run 27's, which run 31
-gave again):
+A lane's ``det_tap_pattern`` and ``det_tap_coef`` read 0 in every cycle in
+which its ``det_tap_valid`` is 0, from cycle ``q + 2`` of a main reset on
+(``q`` being the first cycle with ``rst_n`` low), so the detector may check the
+idle value. ``det_tap_pattern[9]`` equals ``det_tap_valid[1]``, so the Liberty
+views carry a clock-to-output arc for it; ``det_tap_pattern[4]`` is 0 in every
+cycle. The output slacks below are the sign-off command's (port slacks of runs
+27, 31 and 33):
 
-.. list-table:: ``det_tap`` output slacks, release 1.2 and 1.3 (ps)
+.. list-table:: ``det_tap`` output slacks, releases 1.2, 1.3 and 2.0 (ps)
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 30 18 17 17 18
 
    * - Port
      - Check
      - Release 1.2
      - Release 1.3
+     - Release 2.0
    * - ``det_tap_valid[0]``
      - setup at SS
      - +226.6
      - +198.9
+     - +199.5
    * - ``det_tap_valid[1]``
      - setup at SS
      - +251.2
      - +240.8
+     - +205.5
    * - ``det_tap_pattern[9]``
      - setup at SS
      - constant
      - +257.7
+     - +206.0
    * - ``det_tap_coef``, worst bit
      - setup at SS
      - +255.8
      - +255.1
+     - +257.4
    * - ``det_tap_pattern``, worst bit
      - hold at FF
      - +66.5
      - +66.6
+     - +61.5
    * - ``det_tap_pattern[9]``
      - hold at FF
      - constant
      - +96.7
+     - +124.5
+   * - ``det_tap_valid``, worst bit
+     - hold at FF
+     - +98.3
+     - +101.8
+     - +123.6
 
-``det_tap_valid[0]`` lost 27.7 ps because its register's inverter now also
-drives the clock-gate enable of the lane's last station, about 20 um away.
+In release 1.3 ``det_tap_valid[0]`` lost 27.7 ps because its register's
+inverter also drives the clock-gate enable of the lane's last station, about
+20 um away. In run 33, before ``det_tap_pattern[9]``'s buffer took the net ahead of
+``det_tap_valid[1]``'s port buffer, that port had +170.8 ps of setup at SS.
 
 Hand-off constraints
 --------------------
@@ -213,12 +214,12 @@ arrivals. The files contain no ``source`` and read in a plain OpenSTA session.
 the sign-off SDC within 1 ps on the same netlist and parasitics
 (``flow/check_handoff_sdc.py``). The sign-off SDC is read in OpenROAD with the
 abstracts of the tiles and SRAMs, as sign-off reads it, and the hand-off SDC in
-a plain OpenSTA session. In run 27 all six files matched to within 0.01 ps at
-every port, and the comparison was seen to fail on a copy with one ``det_``
+a plain OpenSTA session. In run 34 (as in run 27) all six files matched to
+within 0.01 ps at every port, and the comparison was seen to fail on a copy with one ``det_``
 input 2 ps late (``make handoff-sdc-bad``). The functional
 files take these reference registers:
 
-.. list-table:: Reference registers of the functional hand-off SDCs (ps)
+.. list-table:: Reference registers of the functional hand-off SDCs, run 34 (ps)
    :header-rows: 1
    :widths: 10 14 46 15 15
 
@@ -229,34 +230,34 @@ files take these reference registers:
      - Late arrival
    * - SS
      - ``clk``
-     - ``u_feeder.g_table[1].u_entry_reg.q[13]$_DFF_P_``
-     - 428.25
-     - 494.41
+     - ``u_tapbus.g_lane[1].g_station[3].u_station_reg.q[27]$_SDFF_PP1_``
+     - 435.00
+     - 499.00
    * - SS
      - ``ring_clk``
-     - ``u_ring.u_status_receiver.data_out[60]$_DFF_P_``
-     - 172.94
-     - 203.36
+     - ``u_ring.u_regs.target1[4]$_DFF_P_``
+     - 163.54
+     - 191.72
    * - TT
      - ``clk``
-     - ``u_ring.u_status_sender.data_held[0]$_DFF_P_``
-     - 331.50
-     - 379.57
+     - ``u_tapbus.g_lane[0].g_station[0].u_station_reg.q[26]$_DFF_P_``
+     - 337.89
+     - 388.12
    * - TT
      - ``ring_clk``
-     - ``u_ring.u_status_receiver.data_out[0]$_DFF_P_``
-     - 134.88
-     - 157.21
+     - ``u_ring.u_regs.target0[3]$_DFF_P_``
+     - 126.92
+     - 147.39
    * - FF
      - ``clk``
-     - ``u_dispatch.g_station[1].g_onward.u_data_reg.q[16]$_DFF_P_``
-     - 278.93
-     - 317.99
+     - ``spare_ctxram1_sdff0`` (a spare flop)
+     - 288.27
+     - 326.82
    * - FF
      - ``ring_clk``
-     - ``u_ring.u_regs.init_diag[1]$_DFF_P_``
-     - 113.72
-     - 132.23
+     - ``u_ring.u_regs.init_diag[0]$_DFF_P_``
+     - 106.79
+     - 123.23
 
 The shift-mode files name their own registers, whose midway arrivals lie within
 4 ps of these.
@@ -267,7 +268,7 @@ sign-off command's extraction does. In run 27 the hand-off parasitics and the
 sign-off command's were the same line for line at both levels, the date line
 aside. Each reference register above therefore sits on the mean arrival given
 under Clocks, midway between its early and late arrival, to within 0.05 ps at
-every corner (461.33 ps for ``clk`` at SS). It is also the register that the
+every corner (467.00 ps for ``clk`` at SS in run 34). The spare flops are registers of the top on the same tree, so they count in the mean and may be the reference. It is also the register that the
 sign-off command picks, so a hand-off SDC carries the same numbers as the
 sign-off SDC. Up to run 19 (commit ffb01a9) the hand-off
 parasitics and views came from the layout tool's own extraction, which gave
@@ -295,7 +296,8 @@ parasitics that sign-off reads, at every ``det_`` and ring port: setup and hold
 at the inputs, the late and early clock to output at the outputs. Both sessions
 use ideal input transitions, 5 fF of load and the 5% derate, and no
 uncertainty. A view passes where every figure lies within 10 ps of flat timing.
-In run 27 both views passed:
+In run 34 both views passed again, every figure within 8.0 ps at SS and 4.9 ps
+at FF (``det_tap_pattern[9]`` within 1.2 ps). In run 27 both views passed:
 
 .. list-table:: Liberty views less flat timing, largest difference (ps)
    :header-rows: 1
@@ -458,7 +460,7 @@ workload of the testbench, two updates per cycle, at TT (0.7 V). The top's own
 cells and the SRAMs are counted over the steady window of the top's workload run
 (2792.5 to 4840.5 ns), and each tile with the figure of its own run.
 
-.. list-table:: Workload power at TT (run 27)
+.. list-table:: Workload power at TT (run 34; release 1.3's in brackets, run 31)
    :header-rows: 1
    :widths: 45 20 35
 
@@ -466,22 +468,22 @@ cells and the SRAMs are counted over the steady window of the top's workload run
      - Power (mW)
      - Note
    * - Whole instance, on VDD and back on VSS
-     - 201.7
+     - 203.7 (201.7)
      - About 290 mA on each rail
    * - Eight tiles
-     - 129.6
-     - 16.20 mW each, from the tile's own run at one update every four cycles, over its steady part (167.5 to 2215.5 ns)
+     - 131.4 (129.6)
+     - 16.42 mW each (16.20), from the tile's own run at one update every four cycles, over its steady part (167.5 to 2215.5 ns); the tile's clock takes 3.74 mW (3.60), the spare flops included
    * - The top's own cells
-     - 5.8
-     -
+     - 6.1 (5.9)
+     - The clock 2.26 mW (1.97), the spare flops included
    * - Ten SRAMs
      - 66.2
      - Estimate: the sign-off command counts 28.2 mW from their views and the 38.0 mW of the figures below
 
 The static IR drop inside the block is held to 2.0% at the top and 1.0% in the
-tiles, 3% per rail from the block's supply pins. Run 27 gave 0.29% (VDD) and
-0.31% (VSS) in the tile and 1.75% and 1.36% at the top, worst over tile 1 on VDD
-and tile 3 on VSS. The top's analysis counts each 64x256 SRAM at 4 mW and each
+tiles, 3% per rail from the block's supply pins. Run 33 gave 0.35% (VDD) and
+0.32% (VSS) in the tile and 1.77% and 1.38% at the top, worst over tile 3 on
+both rails (run 27: 0.29% and 0.31% in the tile, 1.75% and 1.36% at the top). The top's analysis counts each 64x256 SRAM at 4 mW and each
 256x64 SRAM at 3 mW, 38 mW in all, and these figures are estimates.
 
 That analysis feeds each rail at fixed points on its M9 straps, standing in for
@@ -556,3 +558,66 @@ southern corners, and the ``det_`` edges face outwards. The supply feed points
 above move with the orientation. The top places its own tiles and SRAMs with
 their origins on the 48 nm grid of M4 and M5, and the SoC places the block on
 the same grid.
+
+Metal-only changes
+==================
+
+From release 2.0 on, both levels carry spare cells, so that a small change can
+be made in metal alone. Every cell, fill included, then keeps its place and
+its master, and only wires and vias change. The *Wroxham-NPE specification*
+(Spare cells) gives the groups, their cells and their anchors. Each level's
+plan, ``flow/npe_tile/spare_sites.txt`` and ``flow/npe_top/spare_sites.txt``,
+lists every spare by name (``spare_<group>_<kind><index>``) with its cell,
+site, group and the clock of its flops.
+
+To pick the spares for a change:
+
+#. Find the cells that the change touches in the routed netlist, and the
+   groups nearest to them: the unit group of the control unit first, then the
+   spread groups around it. At the top, each tap lane's band also has a bus
+   group of 28 AND gates for a change across a whole output lane.
+#. Map the new logic onto the spare cells of those groups. A spare NAND or NOR
+   with one input tied is an inverter, an AO22 with one pair tied low is an AND
+   gate, and an AO22 with an inverter on its select is a 2:1 mux. Each group's
+   ``TIEHIx1`` and ``TIELOx1`` give constants.
+#. A spare flop is already a leaf of its group's clock tree (``clk``, or
+   ``ring_clk`` beside the ring registers), so only its data and output are
+   rewired. It has no reset and is on no scan chain: a change that uses it as a
+   register of state adds its reset as logic at its D pin (for example an AND
+   with the synchronized reset), and the change's record lists it as a register
+   that scan does not reach. It is clocked in every cycle, so an enable is
+   built as a hold loop at its D pin.
+#. Disconnect the used spares' inputs from their tie nets, connect them and
+   their outputs, and route the changed nets alone, with no repair, sizing,
+   legalization or fill step, since any of these adds or moves cells.
+
+A change to release 2.0 signed off with the sign-off command gives its
+configuration a ``[frozen]`` table that keeps the cells and their places:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "release 2.0's final DEF of the level"
+   keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+
+with the goals ``cells_added``, ``cells_removed``, ``cells_moved`` and
+``cells_resized`` at 0, and a bound on ``nets_rerouted``. The netlist and the
+logic cannot be kept, since the connections change, and equivalence is proved
+against the changed RTL synthesized again. A change that rewires a clock gate's
+enable changes no cell of the clock tree, but it has not been run against the
+``clock_tree`` keep here. Only the routing layers and their vias may change:
+M1 to M6 with V0 to V5 in the tile, and M1 to M7 with V0 to V6 at the top. The
+cells' own layers, the supply grid (the tile's M5 and M6 straps, the top's M8
+and M9 mesh) and the fill stay. The router may also move wires of nets next to
+the changed ones, so a ``layers`` entry that holds M2 or above fails unless
+those nets are held as special wires. The spare check then runs with the list
+of used spares (``python3 flow/check_spares.py LEVEL DEF PLAN --used FILE``),
+which holds those to their sites and the rest to their ties.
+
+Release 1.3's change would have fitted in metal alone on release 2.0's top: each
+lane's 28 AND gates, its buffer and its OR gate come from the lane's bus
+group, about 20 um east of the last station, and the port buffer of
+``det_tap_pattern[9]`` from the feeder's unit group. A change of one or two
+gates beside the ring registers fits in the ring group, 5 to 15 um from them.
+Both are worked on paper only; no metal-only change has been run on release
+2.0.

@@ -96,7 +96,7 @@ Top ports
      - out
      - 10
      - west
-     - 5-bit pattern of lane ``l`` at ``[5l +: 5]``, 0 while the lane's valid is 0 (release 1.3)
+     - 5-bit pattern of lane ``l`` at ``[5l +: 5]``, 0 while the lane's valid is 0
    * - ``det_tap_coef``
      - out
      - 48
@@ -159,7 +159,7 @@ the block. The ring ports have half the ring period, 10 ns, each. There is no
 back-pressure on any port, so the detector and the next ring stage must take
 every output in the cycle in which it is offered. When ``det_tap_valid[l]`` is
 0, every field of lane ``l`` reads 0 from cycle ``q + 2`` of a main reset on
-(release 1.3; see Tap outputs).
+(see Tap outputs).
 
 Main reset at the pins
 ======================
@@ -295,15 +295,15 @@ Each update leaves once, as a one-cycle pulse of ``det_tap_valid[l]`` with the
 ``det_tap_coef[24l +: 24]``. Tap ``w_j`` is signed with 10 fraction bits. A lane
 carries at most one update per cycle, and a tile at most one every four cycles.
 
-From release 1.3 on, lane ``l``'s ``det_tap_pattern[5l +: 5]`` and
-``det_tap_coef[24l +: 24]`` read 0 in every cycle in which
-``det_tap_valid[l]`` is 0, from cycle ``q + 2`` of a main reset on, the reset
-cycles included. Bit 4 of lane 1's pattern (``det_tap_pattern[9]``) therefore
-equals ``det_tap_valid[1]``, and bit 4 of lane 0's stays 0. The bus toggles only
-when it carries an update, and the detector may check the idle value. Up to
-release 1.2 the fields of an idle lane held the last update, bit 9 was always 1,
-and the fields carried no meaning while valid was 0. After scan test the idle
-value holds again from the next main reset.
+Lane ``l``'s ``det_tap_pattern[5l +: 5]`` and ``det_tap_coef[24l +: 24]`` read
+0 in every cycle in which ``det_tap_valid[l]`` is 0, from cycle ``q + 2`` of a
+main reset on, the reset cycles included. Bit 4 of lane 1's pattern
+(``det_tap_pattern[9]``) therefore equals ``det_tap_valid[1]``, and bit 4 of
+lane 0's stays 0. The bus toggles only when it carries an update, and the
+detector may check the idle value. After scan test the idle value holds again
+from the next main reset. Releases up to 1.2 held the last update on an idle
+lane, with bit 9 always 1; release 1.3 made the change on its routed top, and
+release 2.0 builds it from the RTL.
 
 Each tile owns one slot in four on its lane, set by its column. With ``r`` the
 first cycle in which ``rst_n`` is high after a main reset, an update of a tile in

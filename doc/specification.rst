@@ -563,6 +563,32 @@ cycles, so one holding register per tile is enough and no update waits for more
 than three cycles or is lost. The top adds the tile index to the local pattern
 and drives ``det_tap_valid``, ``det_tap_pattern`` and ``det_tap_coef``.
 
+A lane is quiet while it carries nothing: every field of lane ``l`` reads 0 in
+every cycle in which ``det_tap_valid[l]`` is 0, from cycle ``q + 2`` of a main
+reset on, the reset cycles included. The bus to the detector then toggles only
+when it carries an update, and the detector can check the idle value. The zeros
+are made at the D side of the lane's last station (column 0). That bank loads
+in the cycle after an update as well, and it loads zeros when no update
+arrives, and bit 4 of the lane's pattern is the lane index and the lane's
+valid. The bank is cleared in reset, so its fields are 0 from ``q + 2`` to
+``r + 1``. Outside reset, a lane whose valid is 0 had either no update in the
+cycle before, and then kept the zeros that it held, or an update, and then
+loaded zeros.
+
+We make the zeros at the D side and not after the registers, so the outputs
+keep their paths from the registers and the ``det_`` output budget of 450 ps
+is spent as before. A gate after the registers would add its delay to every
+output path and would glitch when a new update follows an idle cycle. The cost
+is one more clock edge on the bank after each update. Scan shift is unaffected,
+since the bank's clock gate passes every edge while ``scan_en`` is 1 and the
+added gate acts only on the functional D input. A capture cycle clocks the bank
+only when its enable is up, so after a scan test a lane can show fields that
+are not 0 with its valid at 0, until its next update. The idle value is defined
+from a main reset on, and the block needs one after scan test in any case.
+Releases up to 1.2 held the last update on an idle lane, and bit 4 of lane 1's
+pattern was always 1. Release 1.3 made the change as an engineering change
+order on release 1.2's routed top, and release 2.0 has it in the RTL.
+
 Head switch
 -----------
 
@@ -949,6 +975,19 @@ the 400 ps that 90 ps of skew would need with a plain margin: on this floorplan
 the clock pin is 580 um of trunk from the far tiles, the router keeps that
 trunk on the narrowest wire, and the tile's tree did not come below 188 ps.
 
+Release 2.0 balances the tile as well. The spares move every cell of the tile
+and add their flops to its tree, and the tree builder answered with a tree
+whose earliest branches came about 5 ps sooner than release 1.2's, which
+widened the tile's own spread (the latest late less the earliest early arrival
+of the tile alone, derates included) from 45.2 to 49.7 ps at SS and left the
+top's balance at 90.9 ps (the first trial of run 32). The tile's routed database now goes through the same
+kind of balance before fill: its tables give each group of registers behind one
+leaf buffer or clock gate, and what each threshold swap of a tree buffer or
+clock gate would change. The swaps slow the earliest branches (a cell made
+LVT or RVT keeps its footprint and pins, so no wire moves) as long as no group
+passes the latest late arrival at either corner, and hold ends that they break
+are mended on the routed layout. In run 34 it took the tile's own spread from 47.9 to 46.7 ps at SS (33.3 ps at FF) with four swaps, two tree buffers and two clock gates made slower, and the top's balance then reached 85.0 ps at SS, which flat timing on the sign-off command's parasitics measures again (85.0 ps at SS and 80.0 ps at FF).
+
 SRAM clock pins
 ---------------
 
@@ -984,11 +1023,14 @@ kept close to the mean arrival.
 RTL freeze
 ==========
 
-The RTL is frozen at commit f9c17bd, which registers the tile's reset at its port
-(the last change that the first full pass called for: flat timing had found
-``rst_n`` entering tile logic unregistered). The outlines above are frozen with
-it. From here an RTL change needs a reason from a report, a review or a failing
-test, and the runs table names it.
+The RTL is frozen at commit e5b2f12, which takes the quiet tap lanes of release
+1.3 (Dispatcher and tap bus) into the RTL and the testbench. The reason is
+release 1.3's idle value, which release 1.3 made as a change on the routed top
+and which release 2.0 builds from the RTL. The freeze before it, at commit
+f9c17bd, registered the tile's reset at its port (flat timing had found
+``rst_n`` entering tile logic unregistered), and the outlines above are frozen
+with it. From here an RTL change needs a reason from a report, a review or a
+failing test, and the runs table names it.
 
 Power and IR drop
 =================
@@ -1008,142 +1050,222 @@ requirements, since the macros have only a typical view.
 
 Each level's power comes from the steady part of its own workload run, the
 window that its testbench prints: the tile's, at one update every four cycles,
-gives 16.20 mW for each tile, and the top's, at two updates per cycle, gives
-201.7 mW for the whole block, of which 5.8 mW are the top's own cells. The IR
-analysis then gives 0.31% in the tile and 1.75% at the top (run 27 of the runs
-table).
+gives 16.42 mW for each tile, and the top's, at two updates per cycle, gives
+203.7 mW for the whole block, of which 6.1 mW are the top's own cells. The IR
+analysis then gives 0.35% in the tile and 1.77% at the top (run 34 of the runs
+table; release 1.3 had 16.20 mW, 201.7 mW, 0.31% and 1.75%). The spare flops,
+clocked in every cycle, take about 1.4 mW of the 2.0 mW rise by the timer's
+estimate at TT (163 uW in each tile and 130 uW at the top, leakage 0.08 and
+0.10 uW).
 
-ECO 1: a quiet tap bus (release 1.3)
-====================================
+Spare cells
+===========
 
-Release 1.3 changes one behaviour of the tap bus. Up to release 1.2 a lane's
-``det_tap_pattern`` and ``det_tap_coef`` hold the last update while its
-``det_tap_valid`` is 0, and bit 4 of lane 1's pattern is always 1. From release
-1.3 on, every field of lane ``l`` reads 0 in every cycle in which
-``det_tap_valid[l]`` is 0, from cycle ``q + 2`` of a main reset on, the reset
-cycles included. The bus to the detector then toggles only when it carries an
-update, and the detector can check the idle value. The ports, every other
-output in every cycle, the tap slots and latencies, the ring register map, the
-counters and the tiles are those of release 1.2.
+From release 2.0 on, both levels carry spare cells, so that a later change of a
+few gates can be made in metal alone: every cell, fill included, keeps its
+place, and only the wires and vias above the cells change. Release 1.3's change
+needed 60 new cells placed in free sites (28 AND gates and a buffer in each
+lane's band, an OR gate and a port buffer), which a metal-only change could not
+have made. The spares are laid out in groups. A group beside a control unit
+serves the changes that such units most often take (a term added to an enable,
+a decode, a counter's wrap, a register of state), and groups spread over the
+rest of each core serve a fix anywhere in the data path.
 
-The change is made as an engineering change order on release 1.2's routed top
-(run 27). The RTL, constraints, flow stage scripts and both testbenches of
-release 1.2 stay as they are and still rebuild it. The RTL change and the one
-added bench check are patches that the build applies to copies, and a script
-of the flow makes the change on the routed database by name. The ECO top has a
-sign-off configuration of its own with the same limits.
+Cells of a group
+----------------
 
-The change
-----------
-
-The zeros are made at the D side of the last station (column 0) of each lane,
-whose registers drive the ports through an inverter and the port buffers. That
-station's bank now loads in the cycle after an update as well, and it loads
-zeros when no update arrives:
+Every spare is a cell that the flow also uses for the design, in the regular
+threshold flavour. The library has no 2:1 mux, so an AO22 with one of the
+group's inverters stands in for one.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 28 12 12 48
 
-   * - Last station, lane ``l``
-     - Release 1.2
-     - Release 1.3
-   * - Clock-gate enable of the bank
-     - ``arrive_valid``, or reset
-     - ``arrive_valid`` or ``station_valid[0]``, or reset
-   * - Data loaded
-     - ``arrive_data``
-     - ``arrive_data`` with ``arrive_valid``, else 0
-   * - Bit 4 of the lane's pattern
-     - ``l``
-     - ``l`` and ``det_tap_valid[l]``
+   * - Cell
+     - Unit group
+     - Spread group
+     - Use
+   * - ``SDFHx1`` (the design's scan flop)
+     - 4
+     - 2
+     - A register of state, a pipeline stage or a retimed output
+   * - ``BUFx12f``
+     - 1
+     - 0
+     - A wide fan-out, such as a new enable to a whole bank
+   * - ``AO22x1``
+     - 2
+     - 1
+     - A 2:1 mux with an inverter, or an and-or term
+   * - ``AOI21x1``, ``OAI21x1``
+     - 2 each
+     - 1 each
+     - A gate of three inputs, or a qualified enable
+   * - ``NAND2x1``, ``NOR2x1``
+     - 3 each
+     - 2 each
+     - Two-input logic, an inverter with one input tied
+   * - ``AND2x2``, ``OR2x2``
+     - 2 each
+     - 1 each
+     - A term added to a condition, as ECO 1 needed
+   * - ``INVx2``
+     - 4
+     - 2
+     - Polarity, or a mux's select
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - 1 each
+     - The group's own constants, which a change can also use
 
-The bank is cleared in reset as before, so its fields are 0 from ``q + 2`` to
-``r + 1``. Outside reset, a lane whose valid is 0 had either no update in the
-cycle before, and then kept the zeros that it already held, or an update, and
-then loaded zeros. The cycles ``q`` and ``q + 1`` still run normally, so the
-fields are 0 there too whenever valid is 0.
+A unit group has 25 spares and 2 tie cells (3.64 um2), a spread group 13 spares
+and 2 tie cells (1.82 um2). A change of up to ten gates next to a control unit
+then fits in its unit group, and a larger one takes the spread groups nearby as
+well.
 
-We make the zeros at the D side and not after the registers for three reasons.
-The outputs keep their paths from the registers, so the ``det_`` output budget
-of 450 ps is spent as in release 1.2 (run 27: worst output setup +226.6 ps at SS
-on ``det_tap_valid[0]``, worst output hold +66.5 ps at FF on
-``det_tap_pattern[8]``). A gate after the registers would add its delay to
-every output path and would glitch when a new update follows an idle cycle,
-since valid rises as the held bits fall, which is the toggling that the change
-removes. At the D side the added gate lies on
-internal paths with room in both directions (run 27: +256.5 ps of setup at SS
-and +23.8 ps of hold at FF into the station's D pins), and its delay only adds
-to hold. The cost is one more clock edge on the bank after each update.
+The detector interface is the part of the block that is most likely to change
+with the detector, and a change there can touch every field of an output lane,
+as release 1.3's did (28 AND gates, a buffer and an OR gate for each lane). Each
+tap lane's band therefore also has a bus group beside its last station, with 28
+``AND2x2``, 2 ``OR2x2``, 2 ``NAND2x1``, 2 ``INVx2``, a ``BUFx12f`` and its tie
+cells (3.37 um2).
 
-The top's Liberty changes at three outputs. ``det_tap_pattern[9]``, a constant
-in release 1.2 with no arc, now has a clock-to-output arc through its own port
-buffer, which takes the net ahead of ``det_tap_valid[1]``'s port buffer, and
-each lane's valid register now also drives the OR gate at its bank's clock
-gate, which slows ``det_tap_valid``. An integrator times the detector against
-the ECO top's views, not release 1.2's.
+At the top, the open rows of the south and north strips and of the feeder's
+strip hold field groups: a spread group without its flops (11 gates and 2 tie
+cells, 1.09 um2). A flop there would need a leaf of the clock tree of its own,
+far from the top's registers, which widened the register tree's spread in the
+first routed top with spares (Insertion and skew).
 
-Scan is unchanged. No flop is added, the chains keep their order, and the
-bank's clock gate passes every edge while ``scan_en`` is 1, as before. The new
-gate acts only on the functional D input, so shift is the same. A capture cycle
-clocks the bank only when its enable is up, so after a scan test a lane can
-show fields that are not 0 with its valid at 0, until its next update. The
-idle value is defined from a main reset on, and the block needs one after scan
-test in any case.
+Where the groups stand
+----------------------
 
-The ECO on the routed top
--------------------------
-
-The ECO script reads release 1.2's final database and changes it in this order:
-
-#. It finds by name the 28 registers of each lane's last station, the bank's
-   clock gate, the lane's ``station_valid[0]`` register and the buffer that
-   drives ``det_tap_pattern[9]``. A name that is missing stops the script.
-#. It adds an AND gate in front of each station register's D pin, whose
-   second input is the D net of the lane's ``station_valid[0]`` register
-   (``arrive_valid`` and the synchronized reset) through one new buffer, and an
-   OR gate at the bank's clock-gate enable that also takes the lane's valid.
-   The port buffer of ``det_tap_pattern[9]`` takes the net ahead of
-   ``det_tap_valid[1]``'s port buffer in place of its tie cell, which stays in
-   place without a load. A path from one port's net to another's would make
-   the timing model read that arc far too long.
-#. It places the new cells in free sites beside their registers with every
-   other cell locked, after the router's incremental session has taken out the
-   fill, and fills again.
-#. It routes the nets whose pins changed, after deleting their old wires, with
-   the router's incremental mode, and lists every other net that the router
-   had to redo, with the reason.
-#. It repairs hold only on the new paths and writes the final database, DEF,
-   netlist and GDS of the ECO top.
-
-The top is not synthesized, placed or given a clock tree again. The sign-off
-configuration of the ECO top keeps the locked limits of the top and compares
-the final layout with release 1.2's (ports, pins, pin order, outline, clock
-tree and placement), and checks equivalence against the patched RTL
-synthesized again. Its own targets:
+Each group is anchored at a point of the core and its cells are placed on the
+free sites nearest the anchor, clear of taps and macros, in two rows where the
+rows are wide enough and in more where they are not, within 3 um of the anchor
+across the rows and 12 um along them. The anchors of the unit groups lie
+at the middle of their unit's registers in the placement of release 1.3. The
+spread groups stand on a grid, each at the middle of its cell, wherever the
+rows leave room.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 16 36 48
 
-   * - Target
-     - Bound
-   * - Cells added
-     - At most 150
-   * - Cells removed and cells moved
-     - 0, or each listed with its reason (fill aside)
-   * - Nets rerouted
-     - At most 1% of the top's 19,157 nets (191)
-   * - Setup at SS, top and flat
-     - At least +30 ps
-   * - Hold at FF, flat
-     - At least +5 ps
-   * - Flat skew and insertion at SS and FF
-     - Within 1 ps of run 27's
+   * - Level
+     - Unit groups (anchor in um)
+     - Spread groups
+   * - Tile
+     - scheduler and vector queue (46, 54) and (49, 101), context interface
+       (45, 5), back-substitution (11, 57)
+     - 36, a grid of 6 by 6 over the core at a pitch of 17.6 um
+   * - Top
+     - tap bus last stations, west (82, 168), feeder control (36, 168),
+       dispatcher (290, 168), context control (245, 168), counters
+       (215, 168), ring registers (185, 150), and a bus group in each tap
+       lane's band (100, 165.5) and (100, 171.5)
+     - 18 spread groups: 10 along the central channel east of the tap bus's
+       last stations at 42.8 um, and one over each context SRAM in the gap to
+       its tile, beside the context port's registers. 20 field groups: 9 in
+       each of the south and north strips at 45 um (3 points of each strip
+       fall on SRAMs and are left out) and 2 in the feeder's strip, away from
+       its registers
 
-A metal-only version of this change would have needed spare cells beside each
-lane's last station: 28 AND gates, one buffer and one OR gate a lane. Release
-1.2 has no spare cells, so the ECO places new ones.
+Every flop of the design has a group within 15 um of it in the tile and within
+60 um at the top, measured from the flop's origin to the group's middle. The
+tile's groups are close, since its core is wire-bound and a change there must
+not need long wires. The top's logic lies in narrow channels between the tiles,
+so its groups follow the channels. The farthest flops of the top are a few of
+the context port's registers that the placer puts in the channels between two
+tile columns, about 55 um from the nearest group. Field groups halfway along
+those three channels brought every flop within 33 um, but in that layout the
+top's clock balance stopped at 92.3 ps, above the 90 ps aim (run 32), so they
+were taken out again.
+
+The plan of each level (``flow/npe_tile/spare_groups.txt`` and
+``flow/npe_top/spare_groups.txt``) gives the anchors and grids, and
+``flow/spare_plan.py`` turns it into the list of planned sites that the flow
+and the check read (``spare_sites.txt`` beside it, committed with its
+generator).
+
+How many
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 32
+
+   * - Level
+     - Groups
+     - Cells
+     - Area
+     - Share of the level's own cells
+   * - Tile
+     - 40 (4 unit, 36 spread)
+     - 648
+     - 80.2 um2
+     - 1.27% of 6,329.5 um2 (at least 1%)
+   * - Top
+     - 46 (6 unit, 2 bus, 18 spread, 20 field)
+     - 766
+     - 83.1 um2
+     - 4.41% of 1,882.2 um2 (at least 2%)
+
+The shares count against the standard cells of the routed level, spares, taps
+and fill aside. The tile's outline stays release 1.3's, so its starting
+utilization rises from 53.0% to 53.7% with the spares at global
+placement (run 34; 56.9% and 57.6% on the routed tile). The check below prints the count of every kind per group
+and per region.
+
+How the flow builds them
+------------------------
+
+A flow stage after the scan swap and before global placement creates the
+spares from the planned sites under names that say what they are
+(``spare_<group>_<kind><index>``), places them at their sites and fixes them,
+so that the placer and every later stage work around them. Each group's
+``TIEHIx1`` ties the inputs of its NAND and AND gates and its ``TIELOx1`` every
+other input, and no tie net leaves its group. Outputs stay open. The gates and
+ties are marked so that sizing, buffering and repair leave them alone, and the
+scan stitch skips the spare flops.
+
+The spare flops sit on the clock tree and off the scan chains:
+
+* A metal-only change must leave the clock tree as it is. A spare flop whose
+  clock pin is already a leaf of the tree needs only its data and output
+  rewired, so using one adds no sink and moves no clock wire. The tree builder
+  balances the spare flops with the rest, which is why they are not marked like
+  the gates: a marked flop would stop the tree builder from connecting it. The
+  groups beside the ring registers take ``ring_clk``, every other group
+  ``clk``.
+* A metal-only change must also leave the chains as they are. A spare flop on
+  a chain would drive the next flop's scan input, so its output would not be
+  free, and using it would put functional loads on a chain net. Off the
+  chains, a spare flop that a change uses is not scanned, which the change's
+  record lists.
+* The data, scan-enable and scan inputs are tied low, so a spare flop loads 0
+  at its first clock edge and drives nothing. The equivalence and
+  register-transfer checks see no output or register that depends on it, the
+  scan flush runs through the chains alone, and the four-state reset run reads
+  the RTL, which has no spares.
+
+The spare flops add sinks to the clock trees: 88 in the tile, beside its 6,898
+registers, and 60 at the top (56 on ``clk`` and 4 on ``ring_clk``).
+
+Check
+-----
+
+``flow/check_spares.py`` reads a level's DEF and its planned sites, and fails
+unless every planned spare stands at its site in its orientation, fixed and of
+its planned cell, every input but a flop's clock is on its own group's tie
+net, every flop's clock is on a clock net, no output of a spare has a load,
+and no cell named as a spare is missing from the plan. It reports the count of
+each kind per group and per region, the share of the level's area, and the
+largest distance from a flop of the design to the middle of a group, which
+must not pass the bounds above. ``make spares`` runs it on both routed levels
+in ``make signoff``, and CI runs it on the tile at global placement. A copy of
+the tile with one spare moved by a site, and one whose spare inverter drives a
+flop's data net, must fail (``make spares-bad``).
 
 Verification
 ============
@@ -1161,16 +1283,27 @@ cycles, which gives the tile's power), queue, bypass, enable, context, forget
 and reset (from a random start). The design review lists which run covers each
 finding.
 
+Two checks come from the mutation runs of release 2.0. In the head run, ahead
+of each head switch's load point, the bench writes ``FORGET_K`` to another
+value and then back, with the write's byte 3 61.5 ns before the copy edge, and
+the switch must take the value written last. One stretched low phase of
+``ring_clk`` places byte 3, in a different ring cycle modulo 3 at successive
+switches, so that a write which the ring side delays behind a transfer of its
+own is seen. The generator marks each load point in the stimulus. The tile's
+context run also loads four factors at full range, up to 2^23 - 1 in magnitude,
+and saves them after one vector each, so that the rotation's saturation at 24
+bits acts in both directions; at the top the entries stay below 2^22 (Word
+widths).
+
 Assertions must check that the update latency is 50 cycles, that a
 same-pattern vector issued exactly 16 cycles after the last one reads its rows
 through the bypass, that no feeder bank sees two requests in one cycle and that
 every ``stat_idle`` is 1 at the load point of a head switch.
 A four-state simulation checks that no control output is unknown after each
-reset at its minimum length from an unknown start. On the ECO top's RTL
-(release 1.3) the same run also checks the idle value: every field of a tap
-lane whose valid is not 1 is a known 0 from cycle ``q + 2`` of the reset on,
-the reset cycles included, which the bench's own check cannot see in the reset
-that starts each run. A run of the tap bus alone drives random updates and
+reset at its minimum length from an unknown start. The same run also checks the
+idle value: every field of a tap lane whose valid is not 1 is a known 0 from
+cycle ``q + 2`` of the reset on, the reset cycles included, which the bench's
+own check cannot see in the reset that starts each run. A run of the tap bus alone drives random updates and
 random resets of 1 to 6 cycles and checks the same value in every cycle from
 the first edge in reset on; it counts the resets whose first edge finds an
 update arriving at a lane's last station, the case that the last station's own

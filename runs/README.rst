@@ -6,7 +6,7 @@ One row for each run that decided something. Timing is setup at SS (0.63 V,
 100 C) with 5% OCV, 30 ps uncertainty, ideal clocks, scan flops and clock gates
 in, as the placement step reports it. Runs 01 to 05 stop at placement, so
 hold, overflow and DRC say "not run" there; runs 06 and 07 are whole sign-off
-runs of the routed levels (so are 09, 10, 17, 19 and the release runs 20, 22 and 27, and run 29), whose figures are the sign-off command's. Rows marked ECO 1 are the ECO top of release 1.3, made by a script on release 1.2's routed top. Runs 11 to 16, 18 and 23 to 26 are judged on flat timing of both routed levels with OpenROAD's extraction, the measure that the top's clock balance uses. Commits are those of the RTL and flow that each run used. ``runs/signoff.csv`` holds the main figures of run 27 as the sign-off command wrote them (``make signoff SIGNOFF_ARGS=--record``); its ``record`` check compares later runs with them.
+runs of the routed levels (so are 09, 10, 17, 19 and the release runs 20, 22 and 27, and run 29), whose figures are the sign-off command's. Rows marked ECO 1 are the ECO top of release 1.3, made by a script on release 1.2's routed top. Runs 32 and 33 are release 2.0, with spare cells at both levels; run 32's figures are the sign-off command's checks of setup, hold and clocks run alone on trial g, and run 33 is a whole release run. Runs 11 to 16, 18 and 23 to 26 are judged on flat timing of both routed levels with OpenROAD's extraction, the measure that the top's clock balance uses. Commits are those of the RTL and flow that each run used. ``runs/signoff.csv`` holds the main figures of run 27 as the sign-off command wrote them (``make signoff SIGNOFF_ARGS=--record``); its ``record`` check compares later runs with them.
 
 .. list-table::
    :header-rows: 1
@@ -412,6 +412,56 @@ runs of the routed levels (so are 09, 10, 17, 19 and the release runs 20, 22 and
      - routing and DRC checks pass
      - 15,421 own
      - die 540.0 x 337.5 um, IR drop 1.75%
+   * - 32
+     - npe_tile
+     - e5b2f12 (RTL), 6839812
+     - development of release 2.0 in the working build (trials a to g): spare cells, the tile's clock balance after routing (47.9 to 46.7 ps of own spread at SS), pins from release 1.3's list; sign-off setup, hold, clocks, structure and equivalence pass on trial g
+     - +36.2
+     - 0
+     - +10.2 ps at FF
+     - 0 DRC in the flow
+     - 40,062 and 648 spares
+     - 6,329.5 (cells), die 107.6 x 107.7 um
+   * - 32
+     - npe_top
+     - e5b2f12 (RTL), 6839812
+     - development of release 2.0 (trials a to g, ``runs/12_release_2_0.rst``): spare plans, field groups, the balance's least gain of 0.1 ps, pins from release 1.3's list, the scan delay line through any number of buffers; trial g: balance 94.4 to 87.8 ps, flat skew 87.8 and 83.5 ps at SS and FF, flat setup +36.2 ps and hold +10.2 ps
+     - +42.9
+     - 0
+     - +13.6 ps at FF
+     - 0 DRC in the flow
+     - 15,387 own and 766 spares
+     - 1,881.0 (own cells), die 540.0 x 337.5 um
+   * - 33
+     - npe_tile, npe_top
+     - e5b2f12 (RTL), 6839812
+     - first release run of 2.0, clean checkout: both levels SIGNOFF PASS (27 and 29 passed), flat timing as trial g; the Liberty check failed at ``det_tap_pattern[9]`` (late clock to output 391.4 ps longer in the SS model than flat, a port-to-port path through its buffer), fixed in 5d8578c; stopped before its last checks
+     - tile +36.2, top +42.9
+     - 0
+     - +10.2 and +13.6 ps at FF
+     - routing and DRC checks pass
+     - 40,062 and 15,387 own, with 648 and 766 spares
+     - IR drop 0.35% and 1.77%
+   * - 34
+     - npe_tile
+     - e5b2f12 (RTL), 5d8578c
+     - release 2.0 run, clean checkout and empty build folder: whole sign-off PASS (27 passed); @@TILEBARS@@
+     - +36.2
+     - 0
+     - +10.2 ps at FF
+     - routing and DRC checks pass
+     - 40,062 and 648 spares
+     - 6,329.5 (own cells), die 107.6 x 107.7 um, IR drop 0.35%
+   * - 34
+     - npe_top
+     - e5b2f12 (RTL), 5d8578c
+     - release 2.0 run: whole sign-off PASS (29 passed); flat skew 85.0 and 80.0 ps at SS and FF, setup +36.2 ps, hold +10.2 ps flat; @@TOPCHECKS@@
+     - +58.5
+     - 0
+     - +12.7 ps at FF
+     - routing and DRC checks pass
+     - 15,367 own and 766 spares
+     - 1,882.2 (own cells), die 540.0 x 337.5 um, IR drop 1.77%
 
 Records
 =======
@@ -427,6 +477,7 @@ Records
 * ``09_release_1_1.rst``: the tile's own testbench, and the release run of 1.1 with both levels signed off, its figures against release 1.0 and the hand-off checksums (run 22).
 * ``10_release_1_2.rst``: the clock budget of release 1.1, the attempts on a clock with margin, the review of the new clock plan, and the release run of 1.2 with its figures against release 1.1 and the hand-off checksums (runs 23 to 27).
 * ``11_release_1_3.rst``: ECO 1 (a quiet tap bus) on release 1.2's routed top, its review, the ECO script's steps and figures, the trial, the first release run of 1.3, stopped, the fix, a second release run that the session's end cut short, the probes of the new code, and the release run of 1.3 with its figures against release 1.2 and the hand-off checksums (runs 28 to 31).
+* ``12_release_2_0.rst``: release 2.0, ECO 1 folded into the RTL and spare cells at both levels: the fold, the spare plan and its counts, the development trials, the review, the tests and arguments for the mutation survivors, and the release run with its figures against release 1.3 and the hand-off checksums (runs 32 and 33).
 
 Flat timing of both levels
 ==========================
