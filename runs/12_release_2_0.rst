@@ -320,11 +320,11 @@ SIGNOFF_ARGS=--record``, ``make handoff``, then ``signoff run ... --release`` on
 both levels). The tile is trial g's to the tenth of a ps; the top differs by
 the one load moved off ``det_tap_valid[1]``'s port net, and its balance took
 the skew of its tables from 97.8 to 85.0 ps at SS with nine swaps. The make
-signoff step took @@SIGNOFFTIME@@.
+signoff step took 84 min (5,064 s), with rc 0, and ``make handoff`` rc 0.
 
 - ``npe_tile``: SIGNOFF PASS, 27 passed. Release bars: @@TILEBARS@@.
 - ``npe_top``: SIGNOFF PASS, 29 passed. Release bars: @@TOPBARS@@.
-- Project checks: @@PROJECTCHECKS@@
+- Project checks: ``project checks passed``: flat timing, shares, spares, spare plans, pins, both scan flushes, the four-state reset run, the tap bus run, the six hand-off SDCs, the Liberty check (every figure within 8.0 ps at SS and 4.9 ps at FF) and the balance's repeat, and every bad input failed as it must (15 copies).
 
 Flat timing on the sign-off command's parasitics:
 
@@ -388,7 +388,7 @@ Against release 1.3 (run 31):
 
 The clock aim of release 1.2 holds: flat skew at most 90 ps at SS and FF in
 both modes, flat hold at FF +10.2 ps (at least +5), flat setup at SS +36.2 ps
-(at least +30), and the balance repeats on its own result (@@REPEAT@@). Both
+(at least +30), and the balance repeats on its own result (the final layout within 0.1 ps of the foretold skew (85.1 against 85.0 ps at SS, 80.0 against 80.1 ps at FF), and a second pass finds no swap). Both
 abstracts keep release 1.3's pins (``make lef-pins``: 438 and 228 pins, none
 differ), and the dies are release 1.3's.
 
@@ -396,7 +396,30 @@ Hand-off checksums (``build/handoff/SHA256SUMS`` of run 34):
 
 ::
 
-@@SUMS@@
+   bed793327afd0e1cc95298bdd3d28a2518569af890fcca090c78eda0529e5638  npe_top.v
+   8e8ae53dc793b7c92f614dcb0dba0f029f62c81e8c97be154411116958f75a20  npe_top.gds
+   9f4d3c9fa982682e043e340e5f168085d3a5a0673372e488c4be03b7541e39e6  npe_top.lef
+   ebfdc550f5248a0f4c6da59d210a0e425672493f790cde0e1a9e69dbccc7888f  npe_top_ss.func.sdc
+   3a925f13869082ad73fe9d2960545b9da8b33a1e17bacfa0a45daef3aa464018  npe_top_ss.shift.sdc
+   acdc8fc7cb70f3025e8932ee2c3456d3cfee347ecebc7add648bd82ba011fc70  npe_top_tt.func.sdc
+   b81878ad46a3ec901548a9c8540294b589b5627bd09814b4c7e179c770b4ed6e  npe_top_tt.shift.sdc
+   9e423f8a87d55902252326d89d13029cc80491d29f7755e96dea887b881df076  npe_top_ff.func.sdc
+   19776a716c38c3fe07f5f2a80532d15cc147b0f6957942aecc1d11aa5a3d8042  npe_top_ff.shift.sdc
+   416cab4f2dbe93b0db0c5bc011428055c2c074b9b94bce89207e7c78a5512117  npe_top_ss.lib
+   24ae265eb6e40da7f8e0918601600b57b9b037132697a8c74b490580a05ca7c1  npe_top_ss.spef
+   16d73ba1d3ea73fade125e4e9fd774c7b1c6643f23c9857d51b06d94e1de903b  npe_top_tt.lib
+   24ae265eb6e40da7f8e0918601600b57b9b037132697a8c74b490580a05ca7c1  npe_top_tt.spef
+   67b8ce8573281a4657ed74341a4f94c15a538149ef66457cc4a37d9ddf2cd4f4  npe_top_ff.lib
+   24ae265eb6e40da7f8e0918601600b57b9b037132697a8c74b490580a05ca7c1  npe_top_ff.spef
+   15bd66098e08518da9ed70f99bf510667633938217c68022ff29552b4407250f  npe_tile.v
+   cb4a757aceccbb5ae54649132fc5f42fef226c063642102ee7ce236f8fd3a05e  npe_tile.gds
+   f651c7efe5d82ede31bee1b39753aee9f6bb939b629031d9ef4a74b17b2d1d79  npe_tile.lef
+   b15241b80e2d10891eff33af3f97a55683cc7e4f37ad887c654f6f20094fcb17  npe_tile_ss.lib
+   ab84cfd0ed11afea54d62ed541cfbf1d3aee408a08ef89807b6d9d7738716da7  npe_tile_ss.spef
+   271863a63959b4fe0cfb8d7ca8b10db9699590f12460d457cb75224175448b2d  npe_tile_tt.lib
+   ab84cfd0ed11afea54d62ed541cfbf1d3aee408a08ef89807b6d9d7738716da7  npe_tile_tt.spef
+   63bb5b964b4da82ab3e36aa6b281baddd82882b33c1bf3e071471dcb51c9a08c  npe_tile_ff.lib
+   ab84cfd0ed11afea54d62ed541cfbf1d3aee408a08ef89807b6d9d7738716da7  npe_tile_ff.spef
 
 What failed or went unchecked
 -----------------------------
