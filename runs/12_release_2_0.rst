@@ -16,7 +16,7 @@ build folder.
 
 Run 34 made release 2.0: the tile and the top each give SIGNOFF PASS, every
 project check passes, the clock aim of release 1.2 holds (flat skew 85.0 ps at
-SS and 80.0 ps at FF), and the release bars @@BARSSUMMARY@@.
+SS and 80.0 ps at FF), and the release bars pass on both levels (tile 28 passed, top 30 passed).
 
 The fold
 --------
@@ -322,8 +322,8 @@ the one load moved off ``det_tap_valid[1]``'s port net, and its balance took
 the skew of its tables from 97.8 to 85.0 ps at SS with nine swaps. The make
 signoff step took 84 min (5,064 s), with rc 0, and ``make handoff`` rc 0.
 
-- ``npe_tile``: SIGNOFF PASS, 27 passed. Release bars: @@TILEBARS@@.
-- ``npe_top``: SIGNOFF PASS, 29 passed. Release bars: @@TOPBARS@@.
+- ``npe_tile``: SIGNOFF PASS, 27 passed. Release bars: SIGNOFF PASS, 28 passed (8.0 min).
+- ``npe_top``: SIGNOFF PASS, 29 passed. Release bars: SIGNOFF PASS, 30 passed (29.0 min).
 - Project checks: ``project checks passed``: flat timing, shares, spares, spare plans, pins, both scan flushes, the four-state reset run, the tap bus run, the six hand-off SDCs, the Liberty check (every figure within 8.0 ps at SS and 4.9 ps at FF) and the balance's repeat, and every bad input failed as it must (15 copies).
 
 Flat timing on the sign-off command's parasitics:

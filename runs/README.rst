@@ -445,7 +445,7 @@ runs of the routed levels (so are 09, 10, 17, 19 and the release runs 20, 22 and
    * - 34
      - npe_tile
      - e5b2f12 (RTL), 5d8578c
-     - release 2.0 run, clean checkout and empty build folder: whole sign-off PASS (27 passed); @@TILEBARS@@
+     - release 2.0 run, clean checkout and empty build folder: whole sign-off PASS (27 passed); release bars SIGNOFF PASS, 28 passed (8.0 min)
      - +36.2
      - 0
      - +10.2 ps at FF
@@ -455,7 +455,7 @@ runs of the routed levels (so are 09, 10, 17, 19 and the release runs 20, 22 and
    * - 34
      - npe_top
      - e5b2f12 (RTL), 5d8578c
-     - release 2.0 run: whole sign-off PASS (29 passed); flat skew 85.0 and 80.0 ps at SS and FF, setup +36.2 ps, hold +10.2 ps flat; @@TOPCHECKS@@
+     - release 2.0 run: whole sign-off PASS (29 passed); flat skew 85.0 and 80.0 ps at SS and FF, setup +36.2 ps, hold +10.2 ps flat; every project check passes; release bars SIGNOFF PASS, 30 passed (29.0 min)
      - +58.5
      - 0
      - +12.7 ps at FF
