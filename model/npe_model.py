@@ -580,8 +580,7 @@ class Top:
                 self.switch_start = None
                 self.busy = False
 
-        # decision
-        parked = self.feeder.count()
+        # decision, ahead of the pair of the same cycle
         formed = []
         if inputs.dec_valid:
             formed = self.decide(inputs)
@@ -591,7 +590,7 @@ class Top:
 
         # sample
         if inputs.smp_valid:
-            self.sample(inputs, parked)
+            self.sample(inputs)
 
         # tiles
         self.step_tiles(cycle)
@@ -677,16 +676,18 @@ class Top:
                     raise StimulusError(f"cycle {self.cycle}: vector uses noise formed at {cycle}, "
                                         f"just before the load at {load}")
 
-    def sample(self, inputs, parked):
+    def sample(self, inputs):
         feeder = self.feeder
         if not feeder.started and not inputs.smp_first:
             return
         if inputs.smp_first and self.cycle - self.release < 300:
             raise StimulusError(f"cycle {self.cycle}: marked pair within 300 cycles of the end of rst_n")
-        if parked >= FEEDER_PAIRS:
+        # A full parking discards its oldest pair to take the new one.
+        if feeder.count() >= FEEDER_PAIRS:
+            oldest = feeder.take()
             self.count("smp_dropped")
-            self.log.append((self.cycle, "smp_dropped", feeder.write_index))
-            return
+            self.log.append((self.cycle, "smp_dropped", oldest.index))
+            self.reach(oldest)
         head_id = None
         if inputs.head_valid and not self.busy:
             head_id = inputs.head_id

@@ -176,17 +176,20 @@ module npe_ctx_ctrl
     end
   end
 
-  // The checks wait for the first reset: from a random start the state before it means nothing.
+  // The checks wait for a functional reset: from a random start, or once scan shift has begun,
+  // the state before it means nothing.
   bit checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (scan_en) begin
+      checks_armed <= 1'b0;
+    end else if (!rst_n) begin
       checks_armed <= 1'b1;
     end
   end
 
   // every tile must be idle when its patterns are saved
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) (active && count == 8'(SAVE_START)) |-> &stat_idle);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en) (active && count == 8'(SAVE_START)) |-> &stat_idle);
 
   // active configuration, loaded into the registers in the last drain cycle
   logic load_point;
@@ -236,7 +239,7 @@ module npe_ctx_ctrl
 
     assign ctx_rdata[tile] = load_saved[tile] ? ctx_ram_rdata[tile] : initial_factor;
 
-    copy_matches_active: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) init_diag == active_init_diag);
+    copy_matches_active: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en) init_diag == active_init_diag);
   end
 
   npe_counters u_counters (

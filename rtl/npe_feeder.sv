@@ -1,4 +1,6 @@
 // Feeder: parks sample pairs until their decisions arrive, then reads them back in decision order.
+// A pair that finds the parking full parks in place of the oldest pair, which is discarded, so the
+// parking always holds the newest pairs and a new stream's marked pair always finds a place.
 // Pairs go two a word into two single-port banks that alternate by word. A read takes its pair from
 // the stream table (a jump), the word held from the previous read, the packing register, a pending
 // write or the SRAM, so a bank sees an SRAM read at most every other cycle and a write that meets a
@@ -58,13 +60,11 @@ module npe_feeder
   localparam logic [1:0] SOURCE_HELD = 2'd2;
 
   // input registers
-  // A pair is accepted, and a head request marked, by conditions known at the port, so that only
-  // the decision's effect on a full feeder remains in the cycle after.
+  // A pair is accepted, and a head request marked, by conditions known at the port.
   logic sample_accept;
   logic accept_next;
   logic mark_candidate;
-  logic mark_free;
-  logic mark_full;
+  logic mark_accept;
   logic started_next;
   logic full_next;
   logic in_smp_first;
@@ -81,13 +81,11 @@ module npe_feeder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sample_accept <= 1'b0;
-      mark_free <= 1'b0;
-      mark_full <= 1'b0;
+      mark_accept <= 1'b0;
       in_dec_valid <= 1'b0;
     end else begin
       sample_accept <= accept_next;
-      mark_free <= mark_candidate && !full_next;
-      mark_full <= mark_candidate && full_next && det_dec_valid;
+      mark_accept <= mark_candidate;
       in_dec_valid <= det_dec_valid;
     end
   end
@@ -151,6 +149,8 @@ module npe_feeder
   logic jump;
   logic advance;
   logic take;
+  logic discard;
+  logic step;
   logic [INDEX_W-1:0] take_index;
   logic [STREAMS-1:0] table_passed;
   logic reach;
@@ -173,17 +173,21 @@ module npe_feeder
   assign take = jump || advance;
   assign take_index = jump ? select_index : read_index;
 
+  // a pair parked at a full parking discards the oldest, which then passes like a taken one
+  assign discard = sample_accept && full && !take;
+  assign step = advance || discard;
+
   always_comb begin
     for (int stream = 0; stream < STREAMS; stream++) begin
       if (jump) begin
         table_passed[stream] = |(table_at_or_before[stream] & in_dec_select);
       end else begin
-        table_passed[stream] = advance && table_index[stream] == read_index;
+        table_passed[stream] = step && table_index[stream] == read_index;
       end
     end
   end
 
-  assign reach = pending_valid && (jump ? |(pending_before & in_dec_select) : advance && pending_index == read_index);
+  assign reach = pending_valid && (jump ? |(pending_before & in_dec_select) : step && pending_index == read_index);
 
   // source of the pair taken
   logic read_bank;
@@ -222,12 +226,11 @@ module npe_feeder
   logic [PAIR_W-1:0] park_pair;
   logic [1:0] buffer_load;
 
-  assign park = sample_accept && (!full || take);
+  assign park = sample_accept;
   assign park_pair = {in_smp_first, in_smp_data};
   assign buffer_load[0] = park && write_index[0] && !write_index[1];
   assign buffer_load[1] = park && write_index[0] && write_index[1];
-  // a full feeder takes the pair only if the decision frees a place, and then it cannot be empty
-  assign head_mark = mark_free || (mark_full && (in_dec_first ? in_dec_hit : aligned));
+  assign head_mark = mark_accept;
   assign started_next = started || park;
 
   logic [INDEX_W-1:0] write_next;
@@ -238,13 +241,13 @@ module npe_feeder
   logic empty_next;
 
   assign write_next = write_index + INDEX_W'(park);
-  assign read_next = take ? take_index + 1'b1 : read_index;
+  assign read_next = (take ? take_index : read_index) + INDEX_W'(take || discard);
 
   // flags of the next count, by comparing the taken index with figures known from the registers
   assign write_last = write_index - 1'b1;
   assign one_free = (write_index + 1'b1) == (read_index ^ WRAP);
   assign empty_next = !park && (take ? take_index == write_last : empty);
-  assign full_next = take ? park && take_index == (write_index ^ WRAP) : (park ? one_free : full);
+  assign full_next = take ? park && take_index == (write_index ^ WRAP) : (park ? full || one_free : full);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -263,6 +266,8 @@ module npe_feeder
       full <= full_next;
       if (take) begin
         held_valid <= hold_high;
+      end else if (discard) begin
+        held_valid <= 1'b0;
       end
       started <= started_next;
       if (in_dec_valid) begin
@@ -544,24 +549,27 @@ module npe_feeder
     end else begin
       switch_start <= reach;
       dec_drop <= in_dec_valid && !take;
-      smp_drop <= sample_accept && !park;
+      smp_drop <= discard;
     end
   end
 
-  // The checks wait for the first reset: from a random start the state before it means nothing.
+  // The checks wait for a functional reset: from a random start, or once scan shift has begun,
+  // the state before it means nothing.
   bit checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (scan_en) begin
+      checks_armed <= 1'b0;
+    end else if (!rst_n) begin
       checks_armed <= 1'b1;
     end
   end
 
   // A read may push a pending write back by one cycle, never twice, and a bank's next word never
   // finds its write still pending. Together these keep every bank at one request a cycle.
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(read_request[0] && buffer_valid[0] && !ram_we[0]));
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(read_request[1] && buffer_valid[1] && !ram_we[1]));
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(buffer_load[0] && buffer_valid[0] && !ram_we[0]));
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(buffer_load[1] && buffer_valid[1] && !ram_we[1]));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en) !(read_request[0] && buffer_valid[0] && !ram_we[0]));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en) !(read_request[1] && buffer_valid[1] && !ram_we[1]));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en) !(buffer_load[0] && buffer_valid[0] && !ram_we[0]));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en) !(buffer_load[1] && buffer_valid[1] && !ram_we[1]));
 
 endmodule

@@ -6,20 +6,15 @@ module npe_reset_sync (
   output logic rst_n_out
 );
 
-  // The scan flops have no asynchronous reset, so rst_n_in is sampled like data. An input low for
-  // N periods (N at least 2) gives at least N - 1 clean low samples, and the output rises only at
-  // the second edge after the last of them, so the logic sees at least N cycles of reset.
+  // The scan flops have no asynchronous reset, so rst_n_in is sampled like data, by the first
+  // stage alone. Both edges of the pin reach the output two cycles later, and an input low for N
+  // periods (N at least 2) gives the logic at least N - 1 cycles of reset.
   logic sync_stage1;
   logic sync_stage2;
 
   always_ff @(posedge clk) begin
-    if (!rst_n_in) begin
-      sync_stage1 <= 1'b0;
-      sync_stage2 <= 1'b0;
-    end else begin
-      sync_stage1 <= 1'b1;
-      sync_stage2 <= sync_stage1;
-    end
+    sync_stage1 <= rst_n_in;
+    sync_stage2 <= sync_stage1;
   end
 
   // released in scan mode

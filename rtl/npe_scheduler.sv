@@ -201,17 +201,20 @@ module npe_scheduler
 
   assign pipeline_busy = (|valid_chain) | handoff_valid;
 
-  // The checks wait for the first reset: from a random start the state before it means nothing.
+  // The checks wait for a functional reset: from a random start, or once scan shift has begun,
+  // the state before it means nothing.
   bit checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (scan_en) begin
+      checks_armed <= 1'b0;
+    end else if (!rst_n) begin
       checks_armed <= 1'b1;
     end
   end
 
   // one row read port, so one row operation starts and, 16 cycles later, one ends per cycle
-  one_start_per_cycle: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+  one_start_per_cycle: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en)
     !(issue_fire && handoff_valid));
 
   // the interlock leaves no older operation on the row being read still in flight
@@ -228,6 +231,6 @@ module npe_scheduler
     end
   end
 
-  interlock_holds: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !read_conflict);
+  interlock_holds: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en) !read_conflict);
 
 endmodule

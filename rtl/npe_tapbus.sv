@@ -56,11 +56,14 @@ module npe_tapbus
     );
   end
 
-  // The checks wait for the first reset: from a random start the state before it means nothing.
+  // The checks wait for a functional reset: from a random start, or once scan shift has begun,
+  // the state before it means nothing.
   bit checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (scan_en) begin
+      checks_armed <= 1'b0;
+    end else if (!rst_n) begin
       checks_armed <= 1'b1;
     end
   end
@@ -110,7 +113,7 @@ module npe_tapbus
       );
 
       // a tile sends at most one update in four cycles, so its holding register is free
-      assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(tap_valid[TILE] && hold_valid[TILE] && !insert));
+      assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en) !(tap_valid[TILE] && hold_valid[TILE] && !insert));
     end
 
     always_ff @(posedge clk) begin

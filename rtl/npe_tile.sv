@@ -318,24 +318,27 @@ module npe_tile
     end
   end
 
-  // The checks wait for the first reset: from a random start the state before it means nothing.
+  // The checks wait for a functional reset: from a random start, or once scan shift has begun,
+  // the state before it means nothing.
   bit checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n_q) begin
+    if (scan_en) begin
+      checks_armed <= 1'b0;
+    end else if (!rst_n_q) begin
       checks_armed <= 1'b1;
     end
   end
 
   // A row written in cycle T is the operand of a same-pattern read in cycle T.
-  bypass_to_operands: assert property (@(posedge clk) disable iff (!rst_n_q || !checks_armed)
+  bypass_to_operands: assert property (@(posedge clk) disable iff (!rst_n_q || !checks_armed || scan_en)
     (read_valid && write_valid && read_pattern == write_pattern && read_row == write_row)
     |=> (operand_entries == $past(write_entries)));
 
   // Every update's last row is written back UPDATE_CYCLES after its row 0 was read.
   update_latency_limit: assert property (@(posedge clk) UPDATE_CYCLES <= UPDATE_LIMIT);
 
-  update_last_write: assert property (@(posedge clk) disable iff (!rst_n_q || !checks_armed)
+  update_last_write: assert property (@(posedge clk) disable iff (!rst_n_q || !checks_armed || scan_en)
     (write_valid && write_row == 2'(ORDER))
     |-> ($past(issue_fire, UPDATE_CYCLES) && $past(read_pattern, UPDATE_CYCLES) == write_pattern));
 

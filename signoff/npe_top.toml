@@ -72,14 +72,14 @@ reason = "configuration and status bundles, held by the sender until acknowledge
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_main_reset_sync.sync_stage1", "u_main_reset_sync.sync_stage2"]
-reason = "main reset pin into its two-flop reset synchronizer"
+to = ["u_main_reset_sync.sync_stage1"]
+reason = "main reset pin into the first stage of its two-flop reset synchronizer, the only flop that samples the pin"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring_reset_sync.sync_stage1", "u_ring_reset_sync.sync_stage2"]
-reason = "ring reset pin into its two-flop reset synchronizer"
+to = ["u_ring_reset_sync.sync_stage1"]
+reason = "ring reset pin into the first stage of its two-flop reset synchronizer, the only flop that samples the pin"
 
 [[crossing]]
 scheme = "reset"

@@ -424,10 +424,13 @@ def test_feeder_overflow():
         abandoned, _ = put_stream(schedule, 6, start, 1000, 10, decided=0, seed=1)
         put_stream(schedule, 7, abandoned[-1] + 1, 40, 300, seed=2)
 
+    # stream 7's last 16 pairs each discard the oldest of stream 6, and its marked decision jumps
+    # over the other 984, so every decision of stream 7 finds its own pair
     top = small_run(build, length=2000)
     assert top.smp_dropped == 16
-    assert top.dec_dropped == 16
-    assert [entry[2] for entry in top.log if entry[1] == "jump"] == [1000]
+    assert [entry[2] for entry in top.log if entry[1] == "smp_dropped"] == list(range(16))
+    assert top.dec_dropped == 0
+    assert [entry[2] for entry in top.log if entry[1] == "jump"] == [984]
 
 
 # head switch and configuration
