@@ -153,8 +153,8 @@ RTL, the four-buffer trunk), whose record gives the report lines.
    * - E1
      - The interface specification still said that an idle lane's fields carry no meaning, and nothing in it said that ``det_tap_pattern[9]`` follows ``det_tap_valid[1]``. A lane with ``det_tap_coef`` not 0 and its valid at 0 broke no written rule at the ports, though the interface is what the bench and the integrator work from.
      - Serious
-     - The interface states the idle value (every field 0 while the lane's valid is 0, from ``q + 2`` of a main reset on), marked as release 1.3's, in the port table, the budgets paragraph and Tap outputs, with bit 9 equal to ``det_tap_valid[1]`` and bit 4 at 0.
-     - The bench's added check (``tap fields not 0``), written from that text: failed on release 1.2's RTL (release 1.3's ``make eco1-bench-bad``) and passes every run on the RTL and the final netlist, in the RTL since release 2.0. The four-state reset run checks the same value from cycle ``q + 2`` of the start reset, which the bench does not see, and fails on a lane bit without its valid (``make reset-x reset-x-idle-bad``); the tap bus alone under random updates and resets checks it in every cycle from the first edge in reset, and fails on a last station without its own clear (``make tapbus-idle tapbus-idle-bad``)
+     - The interface states the idle value (every field 0 while the lane's valid is 0, from ``q + 3`` of a main reset on), marked as release 1.3's, in the port table, the budgets paragraph and Tap outputs, with bit 9 equal to ``det_tap_valid[1]`` and bit 4 at 0.
+     - The bench's added check (``tap fields not 0``), written from that text: failed on release 1.2's RTL (release 1.3's ``make eco1-bench-bad``) and passes every run on the RTL and the final netlist, in the RTL since release 2.0. The four-state reset run checks the same value from cycle ``q + 3`` of the start reset, which the bench does not see, and fails on a lane bit without its valid (``make reset-x reset-x-idle-bad``); the tap bus alone under random updates and resets checks it in every cycle from the first edge in reset, and fails on a last station without its own clear (``make tapbus-idle tapbus-idle-bad``)
    * - E2
      - The plan said that the outputs keep their timing arcs. ``det_tap_pattern[9]``, driven from a tie cell in release 1.2, has no arc in its Liberty and gains one through the port buffer of ``det_tap_valid[1]``, and both ``det_tap_valid`` nets gain an input (about 17 to 20 um of wire to the OR gate), on the two worst output paths (+226.6 and +251.2 ps at SS in run 27).
      - Minor

@@ -73,7 +73,9 @@ Clocks
      - South edge, asynchronous to ``clk``. Clocks the ring node and its registers.
 
 In scan shift both clocks run at 100 MHz. Both clocks must run while either
-reset is asserted.
+reset is asserted. Outside the resets either clock may stop cleanly and start
+again. The block resumes where it stopped, and a transfer between the clocks
+waits for the stopped clock.
 
 The port budgets of the block count from the mean clock arrival at its
 registers, not from the clock pin. The mean is taken over the rising-edge
@@ -138,7 +140,7 @@ There is no back-pressure on any port: the detector must take every
 offered.
 
 A lane's ``det_tap_pattern`` and ``det_tap_coef`` read 0 in every cycle in
-which its ``det_tap_valid`` is 0, from cycle ``q + 2`` of a main reset on
+which its ``det_tap_valid`` is 0, from cycle ``q + 3`` of a main reset on
 (``q`` being the first cycle with ``rst_n`` low), so the detector may check the
 idle value. ``det_tap_pattern[9]`` equals ``det_tap_valid[1]``, so the Liberty
 views carry a clock-to-output arc for it; ``det_tap_pattern[4]`` is 0 in every
@@ -366,11 +368,20 @@ cycle with the pin low, to ``r``, the first cycle with it high again:
      - ``q`` to ``r + 1``
      - A ``det_`` transfer has no effect and is not counted
    * - ``rst_n``
+     - ``q`` to ``q + 1``
+     - The outputs still show operation from before the reset
+   * - ``rst_n``
      - ``q + 2`` to ``r + 1``
-     - ``det_head_busy`` is 1 and ``det_tap_valid`` is 0. The ring keeps passing frames.
+     - ``det_head_busy`` is 1. The ring keeps passing frames.
+   * - ``rst_n``
+     - ``q + 3`` to ``r + 1``
+     - ``det_tap_valid`` and every tap field are 0. An update due in ``q + 2`` still leaves.
    * - ``rst_n``
      - From ``r + 2``
      - ``det_`` transfers are taken. Each stream starts again with a marked pair (``det_smp_first``, ``det_dec_first``).
+   * - ``ring_rst_n``
+     - To ``q + 1``
+     - A byte on ``ring_in`` leaves on ``ring_out`` in the next cycle
    * - ``ring_rst_n``
      - ``q + 2`` to ``r + 1``
      - ``ring_in`` is ignored

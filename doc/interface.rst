@@ -158,7 +158,7 @@ of output delay, both counted from the mean clock arrival at the registers of
 the block. The ring ports have half the ring period, 10 ns, each. There is no
 back-pressure on any port, so the detector and the next ring stage must take
 every output in the cycle in which it is offered. When ``det_tap_valid[l]`` is
-0, every field of lane ``l`` reads 0 from cycle ``q + 2`` of a main reset on
+0, every field of lane ``l`` reads 0 from cycle ``q + 3`` of a main reset on
 (see Tap outputs).
 
 Main reset at the pins
@@ -180,15 +180,18 @@ two cycles after the pin rises, which gives the following timing.
        ``q + 1`` is taken and then cleared by the reset)
    * - ``q`` to ``q + 1``
      - The outputs still show operation from before the reset
-   * - ``q + 2`` to ``r + 1``
-     - ``det_head_busy`` is 1 and ``det_tap_valid`` is 0
+   * - ``q + 2``
+     - ``det_head_busy`` is 1. An update due on ``det_tap`` in this cycle still
+       leaves, and an idle lane still reads its value from before the reset.
+   * - ``q + 3`` to ``r + 1``
+     - ``det_head_busy`` is 1, ``det_tap_valid`` is 0 and every tap field reads 0
    * - From ``r + 2``
      - A ``det_`` transfer is accepted, so an access in the first cycle after
        the reset, as the logic sees it, counts; the tiles issue in cycles
        ``r + 2 + 4m``, and ``det_head_busy`` shows the head-switch state,
        which is 0 after a reset
 
-An update whose taps would leave on ``det_tap`` in cycle ``q + 2`` or later is
+An update whose taps would leave on ``det_tap`` in cycle ``q + 3`` or later is
 lost. ``rst_n`` must stay low for at least 4 ``clk`` cycles and at least 3
 ``ring_clk`` cycles, and both clocks must run during it.
 
@@ -203,9 +206,13 @@ ignores pairs, without parking or counting them, until a marked pair
 (``det_smp_first``) arrives. From then on every pair is parked. A marked pair
 with stream number ``S`` enters ``S`` in the stream table with its pair index,
 replacing an earlier entry of ``S``. The detector must not reuse a stream
-number within 480 cycles. Up to 1,024 pairs can be parked. A pair that finds
-1,024 parked, counted before the decision of the same cycle, is dropped and
-counted in SMP_DROPPED.
+number within 480 cycles. Up to 1,024 pairs can be parked, and the decision of
+a cycle is handled before its pair. A pair that still finds 1,024 parked is
+parked in place of the oldest parked pair, which is discarded and counted in
+SMP_DROPPED. The discarded pair leaves as if taken: its stream-table entry is
+cleared, and a head mark on it starts the switch. A marked pair therefore always
+enters the stream table, and a stream that starts while the parking is full
+realigns the feeder at its marked decision.
 
 Samples are numbered from 0 at the low sample of the marked pair, and the noise
 history restarts there. A pair can carry ``det_head_valid`` (see Head switch).
@@ -237,7 +244,7 @@ every sample with a number of 4 or more it forms a vector, while adaptation is
 enabled (CONTROL bit 0 active). Lane 0 carries the vector of the low sample.
 The vector reaches the tile that owns its pattern six cycles plus the tile's
 column after the decision (tile ``i`` is in column ``i mod 4``). While
-adaptation is disabled, no vector forms and nothing is counted, but the noise
+adaptation is disabled, no vector forms and none is counted, but the noise
 history goes on.
 
 Example
@@ -269,23 +276,25 @@ Head switch
 ``det_smp_valid`` whose pair is parked, and only while no switch is pending.
 That pair carries the head mark. ``det_head_busy`` is 1 from the next cycle
 until the switch ends. In any other cycle ``det_head_valid`` is ignored and not
-counted. In the cycles ``r`` to ``r + 2`` after a main reset ``det_head_busy``
-is still 1 from the reset, but no switch is pending, so ``det_head_valid`` is
-taken there.
+counted. ``det_head_busy`` is 1 from the reset until ``r + 1``, and
+``det_head_valid`` is taken from ``r + 2``, since no switch is pending.
 
 The switch starts in the cycle ``t_s`` in which the feeder takes the marked pair
-or discards it in a jump. From the marked pair on, every vector that would form
+or discards it, in a jump or at a full parking. From the marked pair on, every vector that would form
 is dropped and counted in VEC_DROPPED. In cycle ``t_s + 192`` the staged
 configuration becomes active and the current head changes, and each tile saves
 its four factors under the old head and loads those of the new head. A head that
 has not been saved since ``rst_n`` loads the initial factor with the active
-INIT_DIAG. A switch to the current head saves and reloads it, which leaves its
+INIT_DIAG. While adaptation is disabled, each pattern takes the delta active in
+the cycle of its own load, so an INIT_DIAG that lands between ``t_s + 192`` and
+``t_e`` may reach only some patterns of the head. A switch to the current head saves and reloads it, which leaves its
 factors unchanged. The switch ends in cycle ``t_e = t_s + 208``, in which
 ``det_head_busy`` is 0 and from which decisions form vectors again.
 
 A switch waits for its marked pair. If the feeder never reaches the pair, for
 example while it is unaligned, ``det_head_busy`` stays 1 until a jump passes the
-pair or ``rst_n`` cancels the switch.
+pair, the pair becomes the oldest of a full parking and is discarded, or
+``rst_n`` cancels the switch.
 
 Tap outputs
 ===========
@@ -296,14 +305,12 @@ Each update leaves once, as a one-cycle pulse of ``det_tap_valid[l]`` with the
 carries at most one update per cycle, and a tile at most one every four cycles.
 
 Lane ``l``'s ``det_tap_pattern[5l +: 5]`` and ``det_tap_coef[24l +: 24]`` read
-0 in every cycle in which ``det_tap_valid[l]`` is 0, from cycle ``q + 2`` of a
+0 in every cycle in which ``det_tap_valid[l]`` is 0, from cycle ``q + 3`` of a
 main reset on, the reset cycles included. Bit 4 of lane 1's pattern
 (``det_tap_pattern[9]``) therefore equals ``det_tap_valid[1]``, and bit 4 of
 lane 0's stays 0. The bus toggles only when it carries an update, and the
 detector may check the idle value. After scan test the idle value holds again
-from the next main reset. Releases up to 1.2 held the last update on an idle
-lane, with bit 9 always 1; release 1.3 made the change on its routed top, and
-release 2.0 builds it from the RTL.
+from cycle ``q + 3`` of the next main reset.
 
 Each tile owns one slot in four on its lane, set by its column. With ``r`` the
 first cycle in which ``rst_n`` is high after a main reset, an update of a tile in
@@ -347,7 +354,8 @@ that receives hop count 0 executes the frame.
   one 16-bit snapshot.
 
 A frame whose byte 1, 2 or 3 is replaced by a new frame marker is cut short and
-discarded, and its bytes still pass. Frames may follow each other without a gap.
+discarded, and its bytes still pass. A read cut at byte 3 has already replaced
+byte 2. Frames may follow each other without a gap.
 
 The SoC chains its two instances, so a frame with hop count 0 addresses the
 first instance and one with hop count 1 the second. The master sees its frame
@@ -430,7 +438,9 @@ Bits above a field read 0 and are ignored on a write. Writes to read-only
 registers are ignored. The RW registers are read back from the ring domain.
 
 The counters are cleared by ``rst_n``. The read-only registers show the most
-recent status snapshot of the main domain, which is at most about 130 ns old.
+recent status snapshot of the main domain, which is at most seven ring cycles
+and four ``clk`` cycles (about 145 ns) old at the start of the ring cycle in
+which byte 2 is on ``ring_in_data``.
 ``ring_rst_n`` sets them to 0 until the next snapshot arrives, and during
 ``rst_n`` they keep the last snapshot from before the reset. UPDATES_LO and
 UPDATES_HI are read in two frames and can come from different snapshots, so
@@ -451,10 +461,12 @@ finds none in flight. The active configuration then changes as follows.
   which the active enable is 0, and at the load point ``t_s + 192`` of a head
   switch.
 * A vector takes ``k`` in its issue cycle.
-* A new target applies to noise formed from the cycle of the change on. The
-  noise of a sample is formed a few cycles after its decision, so decisions in
-  the 16 cycles before a change may use either setting, and the bench avoids
-  them.
+* A new target or enable applies to decisions from the cycle of the change on.
+  The noise of a sample is formed a few cycles after its decision, and it forms
+  a vector only if the active enable is 1 then. The vector is processed only if
+  the enable is still 1 when it reaches its tile, up to nine cycles after the
+  decision. So decisions in the 16 cycles before a change may use either
+  setting, and the bench avoids them.
 * ``delta`` is used when a head that has not been saved is loaded.
 
 Programming sequence
@@ -471,7 +483,8 @@ load point, or it disables adaptation, waits at least 192 cycles for queued
 vectors to issue, writes the settings and enables adaptation again.
 
 After ``rst_n`` alone the ring registers keep their values and are sent to the
-main domain again, so no software action is needed. After ``ring_rst_n`` alone
+main domain again, and are staged within six ring cycles (120 ns) of ``r``, so
+no software action is needed. After ``ring_rst_n`` alone
 the main domain keeps its configuration, but the first write sends the whole
 bundle with the reset values of every register not yet written, including
 enable 0. Software therefore writes every configuration register again, CONTROL
@@ -483,8 +496,9 @@ Ring reset at the pins
 Let ``q`` be the first ring cycle in which ``ring_rst_n`` is low and ``r`` the
 first in which it is high again. The ring node is in reset from ``q + 2`` to
 ``r + 1`` and ignores ``ring_in`` in that time. ``ring_out_frame`` and
-``ring_out_data`` are 0 from ``q + 3`` to ``r + 2``. A byte on ``ring_in`` in
-cycle ``r + 2`` or later leaves in the next cycle. A frame in progress when the
+``ring_out_data`` are 0 from ``q + 3`` to ``r + 2``. A byte or frame marker on
+``ring_in`` in cycle ``q + 1`` or earlier, or in ``r + 2`` or later, leaves in
+the next cycle. A frame in progress when the
 reset begins is discarded, and its later bytes pass as bytes outside a frame.
 ``ring_rst_n`` must stay low for at least 3 ``ring_clk`` cycles.
 
@@ -675,7 +689,7 @@ Where requests meet
      - The read goes first and the write takes the next free cycle of the bank. Nothing is seen at the ports.
    * - A decision for a pair still in the packing register or a pending write
      - The pair is forwarded from there, so every lag from 1 to 480 works
-   * - A decision with no parked pair (lag 0, a dropped pair, or before any pair)
+   * - A decision with no parked pair (lag 0, or before any pair)
      - Dropped and counted in DEC_DROPPED, and the feeder becomes unaligned
    * - A marked decision with no stream-table entry for its stream
      - Dropped and counted in DEC_DROPPED, and the feeder becomes unaligned. Unmarked decisions are then dropped and counted until a marked decision finds its entry.
@@ -683,8 +697,10 @@ Where requests meet
      - The decision is handled first and cannot take that pair
    * - Two marked pairs with one stream number
      - The later pair replaces the entry of the earlier one
-   * - A sample pair with 1,024 pairs parked
-     - Dropped and counted in SMP_DROPPED. The decisions that follow pair with later samples until the next marked decision.
+   * - A sample pair with 1,024 pairs parked and no decision taking a pair in its cycle
+     - The pair is parked, and the oldest parked pair is discarded and counted in SMP_DROPPED. The decisions that follow pair with later samples until the next marked decision.
+   * - A sample pair with 1,024 pairs parked and a decision taking a pair in its cycle
+     - The decision is handled first, so the pair is parked in the place that it frees and nothing is counted
    * - ``det_head_valid`` while ``det_head_busy`` is 1 for a pending switch
      - Ignored and not counted
    * - ``det_head_valid`` without a parked pair in its cycle

@@ -508,7 +508,8 @@ The forget run and the model's tests check these widths at ``k = 2`` and
 ``k = 10``. Over ``2^(k+2)`` updates of a pattern, full-scale noise (every input
 at -2048 or 2047) saturates no entry. With an order-2 autoregressive noise
 (coefficients 0.5 and -0.3), every tap over the second half of the run stays
-within 6 LSBs (6/1024) of floating-point QR-RLS on the same noise. The model's
+within 6 LSBs (6/1024) of floating-point QR-RLS on the same noise, with each tap
+held to the tap range before it is used. The model's
 tests, as run at their first commit, gave a largest difference of about 0.6 LSB
 at ``k = 2`` and 3.7 LSBs at ``k = 10``.
 
@@ -549,6 +550,16 @@ decision only with the marker of the same stream. A decision that finds no
 matching pair is dropped and counted, and the feeder then waits for the next
 marked decision. The exact rules are in the interface specification.
 
+A pair that finds 1,024 pairs parked, after the decision of its cycle has been
+handled, takes the place of the oldest parked pair, which is discarded and
+counted as a dropped sample. The discarded pair passes as a taken one would, so
+its stream-table entry is retired and a head mark on it starts the switch. Were
+the new pair dropped instead, a parking full of pairs whose decisions the
+detector gave up would also drop the next stream's marked pair, and no decision
+could then take or discard a pair until ``rst_n``. Keeping the newest pairs
+means a new stream's marked pair always parks, and its marked decision finds it
+whenever the lag is under 1,024 pairs.
+
 Dispatcher and tap bus
 ----------------------
 
@@ -564,14 +575,15 @@ than three cycles or is lost. The top adds the tile index to the local pattern
 and drives ``det_tap_valid``, ``det_tap_pattern`` and ``det_tap_coef``.
 
 A lane is quiet while it carries nothing: every field of lane ``l`` reads 0 in
-every cycle in which ``det_tap_valid[l]`` is 0, from cycle ``q + 2`` of a main
+every cycle in which ``det_tap_valid[l]`` is 0, from cycle ``q + 3`` of a main
 reset on, the reset cycles included. The bus to the detector then toggles only
 when it carries an update, and the detector can check the idle value. The zeros
 are made at the D side of the lane's last station (column 0). That bank loads
 in the cycle after an update as well, and it loads zeros when no update
 arrives, and bit 4 of the lane's pattern is the lane index and the lane's
-valid. The bank is cleared in reset, so its fields are 0 from ``q + 2`` to
-``r + 1``. Outside reset, a lane whose valid is 0 had either no update in the
+valid. The bank is cleared in reset, so its fields are 0 from ``q + 3`` to
+``r + 2``, and an update that reaches the bank in cycle ``q + 1`` still leaves
+in ``q + 2``. Outside reset, a lane whose valid is 0 had either no update in the
 cycle before, and then kept the zeros that it held, or an update, and then
 loaded zeros.
 
@@ -585,9 +597,6 @@ added gate acts only on the functional D input. A capture cycle clocks the bank
 only when its enable is up, so after a scan test a lane can show fields that
 are not 0 with its valid at 0, until its next update. The idle value is defined
 from a main reset on, and the block needs one after scan test in any case.
-Releases up to 1.2 held the last update on an idle lane, and bit 4 of lane 1's
-pattern was always 1. Release 1.3 made the change as an engineering change
-order on release 1.2's routed top, and release 2.0 has it in the RTL.
 
 Head switch
 -----------
@@ -652,9 +661,12 @@ takes effect only at a defined point in the stream (finding R6).
 
 Status (the counters, the busy flag and the current head) crosses back by a
 free-running toggle handshake. The main side takes a snapshot, toggles, waits
-for the acknowledge and repeats. One round trip takes at most about three ring
-cycles and four main cycles, about 65 ns, so a value read over the ring is at
-most about 130 ns old.
+for the acknowledge and repeats. The status receiver passes the toggle through
+three flops before it captures, so a snapshot lands up to four ring cycles after
+its toggle, and one round trip takes four ring cycles and up to three main
+cycles (about 83 ns). A read returns the last snapshot that landed, whose age is
+at most one round trip plus the landing of the next snapshot, as the register
+map of the interface specification gives it.
 
 Both crossings are qualified, since the data is held stable from before the
 toggle until the acknowledge. Each side also synchronizes the reset state of the
@@ -694,7 +706,8 @@ Resets
 All logic uses synchronous reset, because the ASAP7 scan flops have no
 asynchronous reset. Each reset pin passes a two-flop reset synchronizer
 (``npe_reset_sync``), so the logic enters reset two cycles after the pin falls
-and leaves it two cycles after the pin rises. The tiles take the synchronized
+and leaves it two cycles after the pin rises. Only its first stage samples the
+pin, and the second takes only the first. The tiles take the synchronized
 main reset through one more register at their port, as every tile port is
 registered on both sides, so their logic enters and leaves reset one cycle
 later (see Queue, issue and drop rule). The main domain ignores the
@@ -766,8 +779,8 @@ it with two ``clk`` flops and needs one settled sample. Three ring cycles are 60
 main cycles, far more than the two that it needs.
 
 No port accepts a transfer while the logic behind it is in reset. During
-``rst_n`` the ``det_`` inputs are ignored, ``det_head_busy`` is 1 and
-``det_tap_valid`` is 0. During ``ring_rst_n``, ``ring_in`` is ignored and
+``rst_n`` the ``det_`` inputs are ignored, ``det_head_busy`` is 1 once the
+logic is in reset and ``det_tap_valid`` is 0 from the cycle after. During ``ring_rst_n``, ``ring_in`` is ignored and
 ``ring_out_frame`` is 0. The cycle-exact timing at the pins is in the interface
 specification.
 
@@ -777,7 +790,8 @@ Clocks, scan and clock gating
 ``clk`` clocks everything but the ring node and its registers, which run on
 ``ring_clk``. The two clocks are asynchronous and meet only in the two qualified
 crossings and the reset-state synchronizers. Every synchronizer sits behind the
-wrapper ``npe_sync_2ff``, whose first stage is not scanned.
+wrapper ``npe_sync_2ff``, whose first stage is not scanned, and each reset pin
+enters at the first stage of ``npe_reset_sync``, which is not scanned either.
 
 Scan is muxed-D full scan on every flop except the synchronizer first stages.
 No chain mixes the two clock domains or ends on a synchronizer first stage.
@@ -1302,7 +1316,7 @@ every ``stat_idle`` is 1 at the load point of a head switch.
 A four-state simulation checks that no control output is unknown after each
 reset at its minimum length from an unknown start. The same run also checks the
 idle value: every field of a tap lane whose valid is not 1 is a known 0 from
-cycle ``q + 2`` of the reset on, the reset cycles included, which the bench's
+cycle ``q + 3`` of the reset on, the reset cycles included, which the bench's
 own check cannot see in the reset that starts each run. A run of the tap bus alone drives random updates and
 random resets of 1 to 6 cycles and checks the same value in every cycle from
 the first edge in reset on; it counts the resets whose first edge finds an
