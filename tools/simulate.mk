@@ -9,7 +9,8 @@ POPPY ?= poppy
 VERILATOR ?= verilator
 
 BENCH_TOP := npe_tb
-BENCH_RUNS := workload random bypass lags head ring rst_main rst_ring rst_both forget drops streams
+BENCH_RUNS := workload random bypass lags head ring rst_main rst_ring rst_both forget drops streams \
+  rst_edges parking_full scan_shift
 BENCH_PERIOD_NS ?= 1.0
 BENCH_SEED ?= 1
 BENCH_DIR := $(BUILD)/bench
@@ -25,11 +26,14 @@ BENCH_SOURCES := $(shell sed -e 's://.*::' $(BENCH_FILES))
 POPPY_START_rst_both := --two-state=random:$(BENCH_SEED) --two-state-module npe_top
 
 
-# A run passes when its last line, the simulators' own report aside, is BENCH PASS.
+# A run passes when the simulator exits with 0 and its last line, the simulators' own report aside,
+# is BENCH PASS. Poppy reports a failed assertion of the design and runs on, so only its exit code
+# shows it.
+# $(call bench_verdict,LOG,NAME,EXIT_CODE)
 define bench_verdict
-if grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS'; \
+if [ $(3) -eq 0 ] && grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS'; \
 then echo "   $(2) passed in $$(( $$(date +%s) - start )) s"; \
-else tail -n 12 $(1); echo "   $(2) failed, see $(1)"; exit 1; fi
+else tail -n 12 $(1); echo "   $(2) failed (exit code $(3)), see $(1)"; exit 1; fi
 endef
 
 .PHONY: bench bench-verilator $(BENCH_RUNS:%=bench-poppy-%) $(BENCH_RUNS:%=bench-verilator-%)
@@ -45,8 +49,8 @@ $(BENCH_RUNS:%=bench-poppy-%): bench-poppy-%: $(BENCH_FILES) $(BENCH_SOURCES)
 	@start=$$(date +%s); \
 	$(POPPY) sim -f $(BENCH_FILES) $(BENCH_CELLS) --top $(BENCH_TOP) --timescale 1ns/1ps \
 	  --seed $(BENCH_SEED) $(POPPY_START_$*) +test=$* +period_ns=$(BENCH_PERIOD_NS) \
-	  > $(BENCH_DIR)/poppy/$*.log 2>&1; \
-	$(call bench_verdict,$(BENCH_DIR)/poppy/$*.log,$*)
+	  > $(BENCH_DIR)/poppy/$*.log 2>&1; code=$$?; \
+	$(call bench_verdict,$(BENCH_DIR)/poppy/$*.log,$*,$$code)
 
 # Verilator builds once, then runs from the project root
 $(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_FILES) $(BENCH_SOURCES)
@@ -60,8 +64,8 @@ $(BENCH_RUNS:%=bench-verilator-%): bench-verilator-%: $(BENCH_DIR)/verilator/V$(
 	@echo "== bench $* (Verilator)"
 	@start=$$(date +%s); \
 	$< +test=$* $(VERILATOR_START_$*) +period_ns=$(BENCH_PERIOD_NS) \
-	  > $(BENCH_DIR)/verilator/$*.log 2>&1; \
-	$(call bench_verdict,$(BENCH_DIR)/verilator/$*.log,$*)
+	  > $(BENCH_DIR)/verilator/$*.log 2>&1; code=$$?; \
+	$(call bench_verdict,$(BENCH_DIR)/verilator/$*.log,$*,$$code)
 
 # Scan shift through every chain of a netlist, in Verilator with the kit's cell models
 SCAN_FLUSH_SIMULATOR := $(VERILATOR) --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -74,7 +78,7 @@ RESET_X_DIR := $(BUILD)/reset_x
 RESET_X_SOURCES = $(call design_files,npe_top) rtl/models/fakeram_256x64.sv rtl/models/fakeram7_64x256.sv \
   tests/reset_x_tb.sv
 
-# plusargs of the reset run: +tap_idle_zero checks the tap lanes' idle value from cycle q + 2
+# plusargs of the reset run: +tap_idle_zero checks the tap lanes' idle value from cycle q + 3
 RESET_X_ARGS ?= +tap_idle_zero
 
 # $(call reset_x_run,SOURCES,LOG)
@@ -122,10 +126,10 @@ reset-x-idle-bad:
 	then grep -h "^RESET X\|tap fields not 0" $(RESET_X_DIR)/idle_bad.log | cut -c1-240; echo "the reset run fails on a bad input, as it must"; \
 	else tail -n 20 $(RESET_X_DIR)/idle_bad.log; echo "the reset run failed, but not on the idle value"; exit 1; fi
 
-# The tap bus alone with random updates and resets: the idle value in every cycle from the first
-# edge in reset on, and every update delivered
+# The tap bus behind the main reset synchronizer with random updates and resets: the idle value in
+# every cycle from q + 3 of the first reset on, and every update delivered, one due in q + 2 included
 TAPBUS_IDLE_DIR := $(BUILD)/tapbus_idle
-TAPBUS_IDLE_SOURCES = $(filter %/npe_pkg.sv %/npe_clock_gate.sv %/npe_pipe_reg.sv %/npe_tapbus.sv,$(call design_files,npe_top)) \
+TAPBUS_IDLE_SOURCES = $(filter %/npe_pkg.sv %/npe_clock_gate.sv %/npe_reset_sync.sv %/npe_pipe_reg.sv %/npe_tapbus.sv,$(call design_files,npe_top)) \
   tests/tapbus_idle_tb.sv
 TAPBUS_IDLE_TAPBUS = $(filter %/npe_tapbus.sv,$(TAPBUS_IDLE_SOURCES))
 
@@ -197,8 +201,8 @@ $(TILE_BENCH_RUNS:%=bench-tile-poppy-%): bench-tile-poppy-%: $(TILE_BENCH_SOURCE
 	@start=$$(date +%s); \
 	$(POPPY) sim $(TILE_BENCH_SOURCES) $(BENCH_CELLS) --top $(TILE_BENCH_TOP) --timescale 1ns/1ps \
 	  --seed $(BENCH_SEED) $(POPPY_TILE_START_$*) +test=$* +period_ns=$(BENCH_PERIOD_NS) \
-	  > $(TILE_BENCH_DIR)/poppy/$*.log 2>&1; \
-	$(call bench_verdict,$(TILE_BENCH_DIR)/poppy/$*.log,$*)
+	  > $(TILE_BENCH_DIR)/poppy/$*.log 2>&1; code=$$?; \
+	$(call bench_verdict,$(TILE_BENCH_DIR)/poppy/$*.log,$*,$$code)
 
 $(TILE_BENCH_DIR)/verilator/V$(TILE_BENCH_TOP): $(TILE_BENCH_SOURCES)
 	@mkdir -p $(@D)
@@ -211,5 +215,5 @@ $(TILE_BENCH_RUNS:%=bench-tile-verilator-%): bench-tile-verilator-%: $(TILE_BENC
 	@echo "== tile bench $* (Verilator)"
 	@start=$$(date +%s); \
 	$< +test=$* $(VERILATOR_TILE_START_$*) +period_ns=$(BENCH_PERIOD_NS) \
-	  > $(TILE_BENCH_DIR)/verilator/$*.log 2>&1; \
-	$(call bench_verdict,$(TILE_BENCH_DIR)/verilator/$*.log,$*)
+	  > $(TILE_BENCH_DIR)/verilator/$*.log 2>&1; code=$$?; \
+	$(call bench_verdict,$(TILE_BENCH_DIR)/verilator/$*.log,$*,$$code)
