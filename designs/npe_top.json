@@ -87,7 +87,10 @@
    "+test=rst_both +verilator+rand+reset+2 +verilator+seed+7",
    "+test=forget",
    "+test=drops",
-   "+test=streams"
+   "+test=streams",
+   "+test=rst_edges",
+   "+test=parking_full",
+   "+test=scan_shift"
   ],
   "timescale": "1ns/1ps"
  },

@@ -69,6 +69,17 @@ module npe_ring_master (
     ring_in_data = '0;
   endtask
 
+  // Drive one byte for one ring cycle, from a falling edge of ring_clk to the
+  // next, and return ring_out as it stands at that next falling edge.
+  task automatic pass_byte(input logic [7:0] data, input logic frame, output logic [8:0] seen);
+    ring_in_frame = frame;
+    ring_in_data = data;
+    @(negedge ring_clk);
+    seen = {ring_out_frame, ring_out_data};
+    ring_in_frame = 1'b0;
+    ring_in_data = '0;
+  endtask
+
   // Send a whole frame and collect its echo, which must start one ring cycle
   // after the frame. Five ring cycles in all. The echo of a frame sent just
   // before may complete in the same time, so only the last echo counts.

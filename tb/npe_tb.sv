@@ -9,6 +9,7 @@ module npe_tb;
   localparam int MAX_RING = 1 << 12;
   localparam int MAX_TAIL = 1 << 14;
   localparam int RING_STEPS = 8;
+  localparam int EDGE_BIT = 29;
 
   // register map
   localparam logic [6:0] CONTROL = 7'h00;
@@ -115,6 +116,7 @@ module npe_tb;
   int pattern_head [32];
   int pattern_left [32];
   int matched = 0;
+  int edge_expected = 0;
 
   // errors
   int    error_count = 0;
@@ -204,7 +206,8 @@ module npe_tb;
   endtask
 
   // Unused words keep all ones, which no case word can be: stim bits 63:40,
-  // tap bits 31:29 and ring bits 31:24 are zero, and cfg words are 16 bits.
+  // tap bits 31:30 and ring bits 31:24 are zero, and cfg words are 16 bits.
+  // Tap bit 29 marks an update due to leave in cycle q + 2 of a main reset.
   task automatic load_case();
     string base = {"tests/cases/", test_name};
     int    last [32];
@@ -273,6 +276,7 @@ module npe_tb;
     for (int i = 0; i < tap_total; i++) begin
       int p = int'(taps[i][4:0]);
       tap_next[i] = -1;
+      edge_expected += int'(taps[i][EDGE_BIT]);
       if (last[p] < 0)
         pattern_head[p] = i;
       else
@@ -338,24 +342,28 @@ module npe_tb;
 
   bit     checking_main = 0;
   bit     checking_ring = 0;
-  bit     check_busy_rise = 1;
   bit     record_window = 0;
   longint clk_count = 0;
   longint release_count = 0;
+  longint release_cycle = 0;
   longint window_origin = 0;
   realtime window_start_time = 0;
   int     reset_cycles = 0;
   int     cycles_since_reset = 0;
+  bit     reset_busy = 0;
   bit     reset_outputs = 0;
   bit     quiet_taps = 0;
   bit     switch_pending = 0;
   bit     samples_started = 0;
   bit     busy_request = 0;
+  bit     head_asked = 0;
   bit     busy_last = 1;
   bit     busy_touched = 1;
   longint busy_rise = 0;
   int     switches_seen = 0;
   int     head_requests = 0;
+  int     busy_edges = 0;
+  int     edge_updates = 0;
   longint updates_seen = 0;
   longint tile_last_update [8] = '{default: -100};
   longint updates_since_reset = 0;
@@ -366,6 +374,7 @@ module npe_tb;
   task automatic observe_update(input int lane, input logic [4:0] pattern,
                                 input logic [TAP_BITS-1:0] coef);
     int index;
+    int since_release = int'(clk_count - release_cycle);
 
     updates_seen++;
     updates_since_reset++;
@@ -382,10 +391,10 @@ module npe_tb;
                      clk_count - tile_last_update[pattern[4:2]]));
     tile_last_update[pattern[4:2]] = clk_count;
 
-    // tap slot of the tile's column, cycles r + 3 + column + 4m
-    if ((cycles_since_reset - 4 - int'(pattern[3:2])) % 4 != 0)
+    // tap slot of the tile's column, cycles r + 3 + column + 4m of the last release
+    if ((since_release - 3 - int'(pattern[3:2])) % 4 != 0)
       fail($sformatf("update for pattern %0d in cycle r + %0d, outside the slots of column %0d",
-                     pattern, cycles_since_reset - 1, pattern[3:2]));
+                     pattern, since_release, pattern[3:2]));
 
     if (free_updates) begin
       free_updates_seen++;
@@ -400,6 +409,13 @@ module npe_tb;
     if (coef !== taps[index][5 +: TAP_BITS])
       fail($sformatf("pattern %0d update %0d: taps %h, expected %h (case word %0d)",
                      pattern, matched, coef, taps[index][5 +: TAP_BITS], index));
+    if (taps[index][EDGE_BIT]) begin
+      edge_updates++;
+      if (rst_n || reset_cycles != 3)
+        fail($sformatf("pattern %0d update %0d left in cycle %s, due in q + 2 of a main reset",
+                       pattern, matched, rst_n ? $sformatf("r + %0d", cycles_since_reset - 1)
+                                               : $sformatf("q + %0d", reset_cycles - 1)));
+    end
     pattern_head[pattern] = tap_next[index];
     pattern_left[pattern]--;
     matched++;
@@ -415,9 +431,12 @@ module npe_tb;
                        det_head_busy, det_tap_valid, det_tap_pattern, det_tap_coef, scan_out));
 
       // Reset state. With q the first cycle of rst_n low and r the first one
-      // high again, the logic is in reset from q + 2 to r + 1: det_head_busy
-      // is 1 and det_tap_valid is 0 there, and det_head_valid is taken from
-      // r + 2 on.
+      // high again, the logic is in reset from q + 2 to r + 1. The outputs show
+      // operation from before the reset up to q + 1, so det_head_busy stays 0
+      // there unless a switch is pending or was asked for in the cycle before.
+      // det_head_busy is 1 from q + 2 to r + 1, an update due in q + 2 still
+      // leaves, det_tap_valid is 0 from q + 3 to r + 1, and det_head_valid is
+      // taken from r + 2 on.
       if (!rst_n) begin
         reset_cycles++;
         cycles_since_reset = 0;
@@ -427,14 +446,33 @@ module npe_tb;
       end else begin
         reset_cycles = 0;
         cycles_since_reset++;
+        if (cycles_since_reset == 1)
+          release_cycle = clk_count;
       end
-      reset_outputs = (!rst_n && reset_cycles >= 3) || (rst_n && cycles_since_reset <= 2);
-      if (reset_outputs && (det_head_busy !== 1'b1 || det_tap_valid !== 2'b00))
+      if (!rst_n && reset_cycles <= 2 && !busy_last && !head_asked) begin
+        busy_edges += int'(reset_cycles == 2);
+        if (det_head_busy !== 1'b0)
+          fail($sformatf("det_head_busy %b in cycle q + %0d with no head switch pending",
+                         det_head_busy, reset_cycles - 1));
+      end
+      reset_busy = (!rst_n && reset_cycles >= 3) || (rst_n && cycles_since_reset <= 2);
+      reset_outputs = reset_busy && !(!rst_n && reset_cycles == 3);
+      if ((reset_busy && det_head_busy !== 1'b1) || (reset_outputs && det_tap_valid !== 2'b00))
         fail($sformatf("det_head_busy %b det_tap_valid %b in cycle %s", det_head_busy,
                        det_tap_valid, rst_n ? $sformatf("r + %0d", cycles_since_reset - 1)
                                             : $sformatf("q + %0d", reset_cycles - 1)));
 
-      // Idle tap lanes read 0 from q + 2 of the first reset on. The start reset is
+      // an update due in q + 2 that did not leave
+      if (!rst_n && reset_cycles == 4)
+        for (int p = 0; p < 32; p++)
+          if (pattern_head[p] >= 0 && taps[pattern_head[p]][EDGE_BIT]) begin
+            fail($sformatf("pattern %0d: the update due in cycle q + 2 did not leave (case word %0d)",
+                           p, pattern_head[p]));
+            pattern_head[p] = tap_next[pattern_head[p]];
+            pattern_left[p]--;
+          end
+
+      // Idle tap lanes read 0 from q + 3 of the first reset on. The start reset is
       // released before checking begins, so its cycle r arms the check.
       if (reset_outputs)
         quiet_taps = 1;
@@ -457,7 +495,7 @@ module npe_tb;
       if (busy_request && det_head_busy !== 1'b1)
         fail("det_head_busy did not rise after an accepted head switch");
       if (det_head_busy && !busy_last) begin
-        if (check_busy_rise && !busy_request && rst_n && cycles_since_reset > 3)
+        if (!busy_request && rst_n && cycles_since_reset > 3)
           fail("det_head_busy rose without a head switch");
         busy_rise = clk_count;
         busy_touched = !rst_n || cycles_since_reset <= 3;
@@ -474,8 +512,9 @@ module npe_tb;
       // request in this cycle: a parked pair with det_head_valid while idle
       if (rst_n && det_smp_valid && det_smp_first)
         samples_started = 1;
-      busy_request = check_busy_rise && rst_n && samples_started && det_smp_valid
-                     && det_head_valid && !switch_pending;
+      busy_request = rst_n && samples_started && det_smp_valid && det_head_valid
+                     && !switch_pending;
+      head_asked = det_smp_valid && det_head_valid;
       if (busy_request)
         head_requests++;
     end
@@ -903,6 +942,7 @@ module npe_tb;
     @(negedge ring_clk);
     note("ring reset with rst_n");
     ring_reset_pulse(3);
+    checking_ring = 1;
     after_ring_reset(1, 0);
     ring_release();
     both_running = 0;
@@ -989,6 +1029,91 @@ module npe_tb;
                    load_cycle, ring.ring_cycle - 1, copy_edge - byte3_time));
   endtask
 
+  // Ring resets with a byte in each ring cycle from q to q + 2 (rst_edges run). The bytes of q and
+  // q + 1 leave one ring cycle later, a frame marker as a frame marker with its hop count
+  // decremented, and ring_out is 0 from q + 3.
+  task automatic ring_edge_reset(input logic [7:0] data, input logic frame);
+    logic [8:0] seen [3];
+    logic [8:0] expected;
+    string      kind = frame ? "frame marker" : "byte";
+
+    ring_acquire();
+    repeat (4)
+      @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring.pass_byte(8'h5A, 1'b0, seen[0]);
+    ring.pass_byte(data, frame, seen[1]);
+    ring.pass_byte(8'h3C, 1'b0, seen[2]);
+    ring_rst_n = 1'b1;
+    writes_since_ring_reset = 0;
+
+    if (seen[0] !== {1'b0, 8'h5A})
+      fail($sformatf("ring reset: byte 5a sampled in ring cycle q left as frame %b data %h in q + 1",
+                     seen[0][8], seen[0][7:0]));
+    expected = {frame, frame ? data - 8'd1 : data};
+    if (seen[1] !== expected)
+      fail($sformatf("ring reset: %s %h sampled in ring cycle q + 1 left as frame %b data %h in q + 2, expected frame %b data %h",
+                     kind, data, seen[1][8], seen[1][7:0], expected[8], expected[7:0]));
+    if (seen[2] !== 9'h000)
+      fail($sformatf("ring reset: frame %b data %h in ring cycle q + 3", seen[2][8], seen[2][7:0]));
+    note($sformatf("ring reset with %s %h in ring cycle q + 1", kind, data));
+    after_ring_reset(1, 1);
+    ring_release();
+  endtask
+
+  // Scan shift after normal operation (scan_shift run): both clocks at 100 MHz, scan_mode and
+  // scan_en at 1, and random data on scan_in and the detector inputs. The outputs mean nothing from
+  // the first shift cycle until both resets have acted, so the checkers rest until then.
+  localparam int  SHIFT_CYCLES = 400;
+  localparam real SHIFT_PERIOD = 10.0;
+
+  int shift_cycles_done = 0;
+
+  task automatic scan_shift();
+    real clk_saved = clk_period;
+    real high_saved = ring_high;
+    real low_saved = ring_low;
+
+    ring_acquire();
+    @(negedge clk);
+    note($sformatf("scan shift for %0d cycles", SHIFT_CYCLES));
+    checking_main = 0;
+    checking_ring = 0;
+    clk_period = SHIFT_PERIOD;
+    ring_high = SHIFT_PERIOD / 2.0;
+    ring_low = SHIFT_PERIOD / 2.0;
+    ring_period = SHIFT_PERIOD;
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    repeat (SHIFT_CYCLES) begin
+      @(negedge clk);
+      scan_in = SCAN_CHAINS'({$urandom, $urandom});
+      drive_word({$urandom, $urandom} & ~(64'd1 << 37));
+      shift_cycles_done++;
+    end
+
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    drive_idle();
+    clk_period = clk_saved;
+    ring_high = high_saved;
+    ring_low = low_saved;
+    ring_period = high_saved + low_saved;
+    ring_release();
+  endtask
+
+  // The main checker takes up again in cycle q + 3 of the reset after the shift.
+  task automatic resume_after_shift();
+    repeat (3)
+      @(negedge clk);
+    reset_cycles = 3;
+    busy_last = 1;
+    busy_request = 0;
+    head_asked = 0;
+    checking_main = 1;
+  endtask
+
   // stimulus
 
   int resets_in_stim = 0;
@@ -1019,6 +1144,8 @@ module npe_tb;
     for (int cycle = 0; cycle < stim_cycles; cycle++) begin
       logic [63:0] word = stim[cycle];
 
+      if (test_name == "scan_shift" && word[37] && !in_reset && resets_in_stim != 0)
+        scan_shift();
       @(negedge clk);
       drive_word(word);
       stim_cycle = cycle;
@@ -1054,12 +1181,16 @@ module npe_tb;
           reset_start = $realtime;
           reset_count = clk_count + 1;
           resets_in_stim++;
-          if (test_name == "rst_both") begin
+          if (test_name == "rst_both" || (test_name == "scan_shift" && shift_cycles_done != 0)) begin
             both_running = 1;
             fork
               both_reset_sequence();
             join_none
           end
+          if (!checking_main)
+            fork
+              resume_after_shift();
+            join_none
         end
         if (cycle + 1 == stim_cycles || !stim[cycle + 1][37])
           hold_reset(reset_start, reset_count);
@@ -1250,6 +1381,14 @@ module npe_tb;
                      ring_steps_done, RING_STEPS));
     if ((test_name == "rst_main" || test_name == "rst_both") && resets_with_traffic == 0)
       fail("no stim reset is followed by traffic in its first cycle");
+    if (test_name == "rst_edges" && (edge_expected < 2 || edge_updates != edge_expected || busy_edges < 2))
+      fail($sformatf("rst_edges: %0d of %0d updates due in q + 2 left, %0d resets with det_head_busy checked in q + 1",
+                     edge_updates, edge_expected, busy_edges));
+    if (test_name == "parking_full" && (switches_seen != 2 || det_head_busy !== 1'b0))
+      fail($sformatf("parking_full: %0d of 2 head switches ended, det_head_busy %b at the end",
+                     switches_seen, det_head_busy));
+    if (test_name == "scan_shift" && shift_cycles_done != SHIFT_CYCLES)
+      fail($sformatf("scan_shift: %0d of %0d shift cycles", shift_cycles_done, SHIFT_CYCLES));
     if (test_name == "head" && (load_points < 3 || load_writes != load_points))
       fail($sformatf("head: %0d of %0d load points met by a timed ring write", load_writes,
                      load_points));
@@ -1266,6 +1405,10 @@ module npe_tb;
       workload_figures();
     if (test_name == "ring")
       enable_timing_checks();
+    if (test_name == "rst_edges") begin
+      ring_edge_reset(8'h87, 1'b0);
+      ring_edge_reset(8'h05, 1'b1);
+    end
     $display("FIGURE cycles %0d", stim_cycles);
     end_run();
   endtask
@@ -1282,8 +1425,6 @@ module npe_tb;
       end_run();
     foreach (window_updates[i])
       window_updates[i] = 0;
-    if (counts[3] != 0)
-      check_busy_rise = 0;
     clocks_on = 1;
 
     // watchdog
@@ -1297,7 +1438,11 @@ module npe_tb;
       end
     join_none
 
+    // A random start (rst_both) can leave the design's own arming of its assertions set, so
+    // they wait for the start resets.
+    $assertoff(0, dut);
     start_resets();
+    $asserton(0, dut);
     configure();
 
     // stim cycle 0 is sampled a multiple of four cycles after the first

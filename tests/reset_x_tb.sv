@@ -1,6 +1,4 @@
-// Both resets at their minimum length from an unknown start: no control output may stay unknown.
-// With +tap_idle_zero (release 1.3's idle value, the specification's ECO 1), every field of a tap
-// lane whose valid is not 1 must also be a known 0, from cycle q + 2 of the main reset on.
+// Both resets at their minimum length from an unknown start: no control output may stay unknown
 module reset_x_tb;
 
   import npe_pkg::*;
@@ -55,7 +53,9 @@ module reset_x_tb;
     return found;
   endfunction
 
-  // idle value of the tap lanes, from cycle q + 2 on (the third falling edge), the reset included
+  // With +tap_idle_zero, every field of a tap lane whose valid is not 1 must also be a known 0 from
+  // cycle q + 3 of the main reset on, the reset included. rst_n is low from the start, so cycle q
+  // ends at the first rising edge, and each check falls in the middle of its cycle.
   bit tap_idle_zero = 1'b0;
   bit watching = 1'b1;
   int idle_checked = 0;
@@ -76,7 +76,7 @@ module reset_x_tb;
   initial begin
     tap_idle_zero = $test$plusargs("tap_idle_zero");
     if (tap_idle_zero) begin
-      repeat (2) @(negedge clk);
+      repeat (3) @(posedge clk);
       while (watching) begin
         @(negedge clk);
         idle_checked++;
@@ -120,9 +120,9 @@ module reset_x_tb;
     watching = 1'b0;
     if (tap_idle_zero) begin
       if (idle_checked == 0) $fatal(1, "the idle value of the tap lanes was never checked");
-      if (idle_bad) $error("tap fields not 0 with their valid not 1 in %0d of %0d cycles from q + 2, first %s",
+      if (idle_bad) $error("tap fields not 0 with their valid not 1 in %0d of %0d cycles from q + 3, first %s",
                            idle_bad, idle_checked, idle_first);
-      else $display("tap lanes idle at 0 in all %0d cycles from q + 2", idle_checked);
+      else $display("tap lanes idle at 0 in all %0d cycles from q + 3", idle_checked);
     end
     if (unknown || idle_bad) begin
       if (unknown)
@@ -131,7 +131,7 @@ module reset_x_tb;
                unknown, checked, idle_bad);
     end else begin
       $display("RESET X PASS: %0d cycles after the resets, every control output known%s", checked,
-               tap_idle_zero ? ", idle tap fields 0 from q + 2" : "");
+               tap_idle_zero ? ", idle tap fields 0 from q + 3" : "");
     end
     $finish;
   end

@@ -1,11 +1,4 @@
-// The tap bus alone, with random updates and random resets: release 1.3's idle value
-// (the specification's ECO 1). From the first clock edge in reset on, every field of a lane
-// whose valid is not 1 must be a known 0, the cycles of each reset included. The run counts the
-// resets whose first edge finds an update arriving at a lane's last station, the case in which a
-// last station without its own clear would show that update's fields with the valid at 0; it
-// fails if too few of them occurred. A scoreboard also follows every update: each must leave on
-// its tile's lane once, in order, with its fields and its column, within ten cycles, unless a
-// reset takes it first.
+// Tap bus behind the main reset synchronizer: idle value and delivery under random updates and resets
 module tapbus_idle_tb;
 
   import npe_pkg::*;
@@ -16,6 +9,7 @@ module tapbus_idle_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic rst_n_sync;
 
   logic [NTILES-1:0] tap_valid = '0;
   logic [NTILES-1:0][1:0] tap_pattern = '0;
@@ -25,8 +19,12 @@ module tapbus_idle_tb;
   logic [9:0] det_tap_pattern;
   logic [2*ORDER*TAP_W-1:0] det_tap_coef;
 
+  npe_reset_sync u_reset_sync (
+    .clk(clk), .rst_n_in(rst_n), .scan_mode(1'b0), .rst_n_out(rst_n_sync)
+  );
+
   npe_tapbus dut (
-    .clk(clk), .rst_n(rst_n), .scan_en(1'b0),
+    .clk(clk), .rst_n(rst_n_sync), .scan_en(1'b0),
     .tap_valid(tap_valid), .tap_pattern(tap_pattern), .tap_coef(tap_coef),
     .det_tap_valid(det_tap_valid), .det_tap_pattern(det_tap_pattern), .det_tap_coef(det_tap_coef)
   );
@@ -45,16 +43,23 @@ module tapbus_idle_tb;
     return found;
   endfunction
 
+  // Cycle k holds the falling edge at k ns, and a reset at the pin runs from cycle q to r - 1. The
+  // start reset has q = 0.
   int last_send [NTILES];
   int cycle = 0;
+  int q_cycle = 0;
+  int r_cycle = 4;
+  logic [1:0] arrive_q1 = '0;
   int checked = 0;
   int bad = 0;
   int resets = 0;
   int hits = 0;
+  int due = 0;
   int updates = 0;
   string first = "";
 
-  // updates sent and not yet seen, one queue for each tile
+  // Updates sent and not yet seen, one queue for each tile. Each must leave on its tile's lane
+  // once, in order, with its fields and column, within ten cycles, unless a reset drops it.
   typedef struct {
     logic [1:0] pattern;
     logic [ORDER*TAP_W-1:0] coef;
@@ -96,32 +101,65 @@ module tapbus_idle_tb;
     end
   endfunction
 
+  // Every idle field is a known 0 from cycle q + 3 of the start reset on, the reset cycles included.
   task automatic check();
-    checked++;
-    if (idle_fields() != "") begin
-      bad++;
-      if (first == "") first = $sformatf("at cycle %0d:%s", cycle, idle_fields());
+    if (cycle >= 3) begin
+      checked++;
+      if (idle_fields() != "") begin
+        bad++;
+        if (first == "") first = $sformatf("at cycle %0d:%s", cycle, idle_fields());
+      end
     end
     deliveries();
   endtask
 
-  // Each falling edge checks the outputs of the rising edge before it, then drives the inputs.
+  // An update at a last station in q + 1 leaves in q + 2, and the bus drops everything else in
+  // flight at the end of q + 2. A hit is an update arriving at a last station in q + 2, which a
+  // last station without its own clear would show in q + 3 with the valid at 0. Too few of either
+  // fail the run.
+  function automatic logic [1:0] last_arrivals();
+    return {dut.g_lane[1].arrive_valid[0], dut.g_lane[0].arrive_valid[0]};
+  endfunction
+
+  function automatic void reset_edges();
+    if (resets == 0) return;
+    if (cycle == q_cycle + 1) arrive_q1 = last_arrivals();
+    if (cycle == q_cycle + 2) begin
+      for (int l = 0; l < 2; l++) begin
+        if (arrive_q1[l] === 1'b1) begin
+          due++;
+          if (det_tap_valid[l] !== 1'b1)
+            miss($sformatf("the update at lane %0d's last station in q + 1 did not leave in q + 2", l));
+        end
+      end
+      if (|last_arrivals()) hits++;
+      foreach (expected[t]) expected[t].delete();
+    end
+  endfunction
+
+  // Each falling edge checks the outputs of its cycle, then drives the inputs of that cycle.
   initial begin
     foreach (last_send[t]) last_send[t] = -100;
-    // the first reset, from an unknown start, checked from its first edge on
-    repeat (4) begin
-      @(negedge clk);
-      cycle++;
-      check();
-    end
-    rst_n = 1'b1;
     while (cycle < CYCLES) begin
       @(negedge clk);
       cycle++;
       check();
-      // A tile sends at most one update in four cycles, as the tiles do.
+      reset_edges();
+
+      // resets of 1 to 6 cycles at the pin, at random times
+      if (cycle == r_cycle) rst_n = 1'b1;
+      if (rst_n && cycle >= r_cycle + 4 && $urandom_range(39) == 0) begin
+        rst_n = 1'b0;
+        q_cycle = cycle;
+        r_cycle = cycle + $urandom_range(1, 6);
+        resets++;
+      end
+
+      // A tile sends at most one update in four cycles, as the tiles do, and nothing while the bus
+      // is in reset, from q + 2 to r + 1.
       for (int t = 0; t < NTILES; t++) begin
-        tap_valid[t] = (cycle - last_send[t] >= 4) && ($urandom_range(3) == 0);
+        tap_valid[t] = (cycle > r_cycle + 1 || (resets != 0 && cycle < q_cycle + 2))
+                       && (cycle - last_send[t] >= 4) && ($urandom_range(3) == 0);
         if (tap_valid[t]) begin
           last_send[t] = cycle;
           tap_pattern[t] = 2'($urandom);
@@ -130,34 +168,18 @@ module tapbus_idle_tb;
           updates++;
         end
       end
-      // resets of 1 to 6 cycles at random times, the tiles silent meanwhile; a hit is a reset
-      // whose first edge finds an update arriving at a lane's last station
-      if ($urandom_range(39) == 0) begin
-        rst_n = 1'b0;
-        resets++;
-        if (dut.g_lane[0].arrive_valid[0] || dut.g_lane[1].arrive_valid[0]) hits++;
-        // the reset's first edge takes every update in flight
-        foreach (expected[t]) expected[t].delete();
-        repeat ($urandom_range(1, 6)) begin
-          @(negedge clk);
-          cycle++;
-          check();
-          tap_valid = '0;
-        end
-        rst_n = 1'b1;
-      end
     end
     if (updates == 0 || resets == 0) $fatal(1, "no update or no reset was driven");
-    if (hits < MIN_HITS)
-      $fatal(1, "only %0d of %0d resets began with an update arriving at a last station (at least %0d)",
-             hits, resets, MIN_HITS);
-    $display("%0d cycles, %0d updates, %0d resets, %0d of them with an update arriving at a last station",
-             cycle, updates, resets, hits);
+    $display("%0d cycles, %0d updates, %0d resets, %0d of them with an update arriving at a last station in q + 2, %0d lanes with one in q + 1",
+             cycle, updates, resets, hits, due);
+    if (hits < MIN_HITS || due < MIN_HITS)
+      $error("only %0d of %0d resets had an update arriving at a last station in q + 2, and %0d lanes one in q + 1 (at least %0d each)",
+             hits, resets, due, MIN_HITS);
     if (bad) begin
       $error("tap fields not 0 with their valid not 1 in %0d of %0d cycles, first %s", bad, checked, first);
       $display("TAPBUS IDLE FAIL: %0d of %0d cycles with an idle field not 0", bad, checked);
     end else begin
-      $display("TAPBUS IDLE PASS: %0d cycles checked, every idle field 0", checked);
+      $display("TAPBUS IDLE PASS: %0d cycles checked from q + 3 of the first reset, every idle field 0", checked);
     end
     if (delivered == 0) $fatal(1, "no update was delivered");
     if (misses) begin
@@ -167,7 +189,7 @@ module tapbus_idle_tb;
       $display("TAPBUS DELIVERY PASS: %0d updates delivered once, in order, within %0d cycles", delivered,
                MAX_LATENCY);
     end
-    $display("TAPBUS %s", (bad || misses) ? "FAIL" : "PASS");
+    $display("TAPBUS %s", (bad || misses || hits < MIN_HITS || due < MIN_HITS) ? "FAIL" : "PASS");
     $finish;
   end
 

@@ -433,6 +433,46 @@ def test_feeder_overflow():
     assert [entry[2] for entry in top.log if entry[1] == "jump"] == [984]
 
 
+def test_full_parking_realigns_new_streams():
+    schedule = cases.run_parking_full()
+    top = cases.simulate(schedule)
+    base = cases.FIRST_STREAM_CYCLE
+
+    # stream 5's marked decision jumps over the full parking and reaches the first head mark; the
+    # second head mark and stream 6's entry leave as the oldest pairs of a full parking
+    jumps = [entry[0] for entry in top.log if entry[1] == "jump"]
+    assert jumps == [base + 20, base + 1500, base + 3100]
+    assert [entry[0] for entry in top.switch_log] == [base + 1500, base + 2874]
+    assert top.head == 9 and top.switch_start is None and not top.busy
+    assert [entry[:2] for entry in top.log if entry[1] == "dec_dropped"] == [(base + 2950, "dec_dropped")]
+
+    # Every pair from the parking's filling to each jump discards one, but none in the cycle of a
+    # jump, whose decision frees a place first.
+    discards = [entry[0] for entry in top.log if entry[1] == "smp_dropped"]
+    assert discards == list(range(base + 1304, base + 1500)) + list(range(base + 2824, base + 3100))
+    assert top.smp_dropped == len(discards)
+
+    # both new streams train and send taps
+    assert any(base + 1708 <= vector.cycle < base + 1900 for vector in top.vectors)
+    assert any(vector.cycle >= base + 3100 for vector in top.vectors)
+    assert any(update.vector_cycle >= base + 3100 for update in top.updates)
+
+
+def test_reset_with_updates_in_flight():
+    schedule = cases.run_rst_edges()
+    top = cases.simulate(schedule)
+    (first, lost, due, _), (_, _, _, quiet) = top.reset_log
+
+    # the first reset meets both lanes with an update due in q + 2 and more behind them, and the
+    # second finds nothing in flight
+    assert lost > 0 and due == 2
+    assert quiet
+    edge = [update for update in top.updates if getattr(update, "edge", False)]
+    assert sorted(update.pattern >> 4 for update in edge) == [0, 1]
+    for update in edge:
+        assert update.cycle + cases.TAP_LEAVE_CYCLES + (update.pattern >> 2) % 4 == first + 2
+
+
 # head switch and configuration
 
 def test_head_switch_saves_and_loads():
