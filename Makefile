@@ -37,6 +37,9 @@ $(TOP)/synth.v: $(call design_json,npe_top) $(call design_files,npe_top)
 # The top places the tile as a hard macro.
 $(TOP)/floorplan.odb: $(TILE)/views/npe_tile.lef
 
+# The top's repair stages keep the record of hold cells, as the tile's do.
+$(TOP)/trunk_trim.tcl $(TOP)/cts.odb $(TOP)/global_route.odb $(TOP)/final.odb: flow/common/report_stage.tcl
+
 # The tile through global placement, held to its constraints, macros and supplies.
 ci-flow: $(TILE)/checks.ok
 
@@ -207,15 +210,31 @@ floorplan-check-top: $(TOP)/place.def
 	$(FLOORPLAN_CHECK) npe_top $< --settings flow/npe_top/place_settings.tcl --lef $(TILE)/views/npe_tile.lef \
 	  --chains 4 --tile-chains 48
 
+# A copy of the placed top with tile 1 half a micron east, which widens the channel west of it
+# past its limit.
+floorplan-check-top-bad: $(TOP)/place.def
+	@mkdir -p $(BUILD)/floorplan_bad
+	@awk '/^ *- u_tile1 npe_tile / { moved = 1 } moved && match($$0, /\( -?[0-9]+ /) { \
+	  x = substr($$0, RSTART + 2, RLENGTH - 3); sub(/\( -?[0-9]+ /, "( " x + 500 " "); moved = 0 } { print }' \
+	  $< > $(BUILD)/floorplan_bad/npe_top.def
+	@! cmp -s $< $(BUILD)/floorplan_bad/npe_top.def || (echo "the moved copy did not change"; exit 1)
+	@if $(FLOORPLAN_CHECK) npe_top $(BUILD)/floorplan_bad/npe_top.def --settings flow/npe_top/place_settings.tcl \
+	  --lef $(TILE)/views/npe_tile.lef --chains 4 --tile-chains 48 > $(BUILD)/floorplan_bad/check.log; \
+	then echo "floorplan check passed a channel wider than its limit"; exit 1; \
+	elif grep -q "miss: channel between tiles 0 and 1" $(BUILD)/floorplan_bad/check.log; \
+	then grep -h "miss:\|^FLOORPLAN" $(BUILD)/floorplan_bad/check.log; echo "floorplan check fails on a wide channel, as it must"; \
+	else cat $(BUILD)/floorplan_bad/check.log; echo "floorplan check failed, but not on the wide channel"; exit 1; fi
+
 # Project checks of what the sign-off command does not measure. Each runs on the routed level
 # once its final DEF exists, on the placed one until then, and once on a bad input, which must fail.
 level_stage = $(if $(wildcard $(BUILD)/$(1)/final.def),final,place)
 TILE_STAGE = $(call level_stage,npe_tile)
 TOP_STAGE = $(call level_stage,npe_top)
 PROJECT_CHECKS := flat-timing shares spares spare-plans lef-pins scan-flush-tile scan-flush-top reset-x tapbus-idle \
-  handoff-sdc liberty-check clock-balance-repeat
-BAD_INPUT_CHECKS := flat-timing-bad shares-bad spares-bad spares-top-bad lef-pins-bad scan-flush-bad reset-x-bad reset-x-idle-bad \
-  tapbus-idle-bad tapbus-delivery-bad handoff-sdc-bad liberty-check-bad clock-balance-repeat-bad
+  handoff-sdc liberty-check clock-balance-repeat floorplan-check-top
+BAD_INPUT_CHECKS := flat-timing-bad shares-bad shares-record-bad spares-bad spares-top-bad lef-pins-bad scan-flush-bad \
+  reset-x-bad reset-x-idle-bad tapbus-idle-bad tapbus-delivery-bad handoff-sdc-bad liberty-check-bad \
+  clock-balance-repeat-bad floorplan-check-top-bad
 
 # flat timing: the sign-off runs' netlists and parasitics after routing, estimated ones before
 FLAT_STAGE = $(if $(wildcard $(TOP)/final.def),routed,placed)
@@ -244,9 +263,10 @@ flat-timing-bad:
 	else cat $(BUILD)/flat_timing_bad/check.log; echo "flat timing failed, but not on the missing net"; exit 1; fi
 
 # SLVT and hold-buffer shares
-# The flow's record of hold cells, where it keeps one, is held to the name that the check counts.
+# A routed level is held to the record of the cells that its hold steps added, which the
+# clock tree stage starts; a placed level has none.
 SHARES_CHECK := python3 flow/check_shares.py
-hold_record = $(if $(wildcard $(BUILD)/$(1)/hold_cells.txt),--hold-record $(BUILD)/$(1)/hold_cells.txt)
+hold_record = $(if $(filter final,$(call level_stage,$(1))),--hold-record $(BUILD)/$(1)/hold_cells.txt)
 
 shares:
 	@$(SHARES_CHECK) npe_tile $(TILE)/$(TILE_STAGE).def $(call hold_record,npe_tile); tile=$$?; \
@@ -259,9 +279,36 @@ shares-bad:
 	@awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
 	  inside && $$1 == "-" && $$3 ~ /^(BUF|HB)/ { $$2 = "hold" ++count } \
 	  inside { sub(/_ASAP7_75t_R /, "_ASAP7_75t_SL ") } { print }' $(TILE)/$(TILE_STAGE).def > $(BUILD)/shares_bad/npe_tile.def
+	@! cmp -s $(TILE)/$(TILE_STAGE).def $(BUILD)/shares_bad/npe_tile.def || (echo "the bad copy did not change"; exit 1)
 	@if $(SHARES_CHECK) npe_tile $(BUILD)/shares_bad/npe_tile.def > $(BUILD)/shares_bad/check.log; \
 	then echo "shares check passed a tile of SLVT cells"; exit 1; \
-	else grep -h "miss:\|^hold" $(BUILD)/shares_bad/check.log; echo "shares check fails on a bad input, as it must"; fi
+	elif grep -q "miss: SLVT share" $(BUILD)/shares_bad/check.log; \
+	then grep -h "miss:\|^hold" $(BUILD)/shares_bad/check.log; echo "shares check fails on a bad input, as it must"; \
+	else cat $(BUILD)/shares_bad/check.log; echo "shares check failed, but not on the SLVT share"; exit 1; fi
+
+# The record against the names: a copy of the tile's record without its first cell, which must
+# fail on a hold cell that no step recorded, and copies of the routed top and its record whose
+# scan delay line carries another name, which must fail on recorded cells that the check would
+# not count.
+shares-record-bad: $(TILE)/final.def $(TOP)/final.def
+	@mkdir -p $(BUILD)/shares_bad
+	@sed -e 1d $(TILE)/hold_cells.txt > $(BUILD)/shares_bad/tile_record.txt
+	@! cmp -s $(TILE)/hold_cells.txt $(BUILD)/shares_bad/tile_record.txt || (echo "the record copy did not change"; exit 1)
+	@if $(SHARES_CHECK) npe_tile $(TILE)/final.def --hold-record $(BUILD)/shares_bad/tile_record.txt \
+	  > $(BUILD)/shares_bad/unrecorded.log; \
+	then echo "shares check passed a hold cell that no step recorded"; exit 1; \
+	elif grep -q "miss: named as hold cells, recorded by no hold step: 1 (" $(BUILD)/shares_bad/unrecorded.log; \
+	then grep -h "miss:\|^hold record" $(BUILD)/shares_bad/unrecorded.log; echo "shares check fails on an unrecorded hold cell, as it must"; \
+	else cat $(BUILD)/shares_bad/unrecorded.log; echo "shares check failed, but not on the unrecorded cell"; exit 1; fi
+	@sed -e 's/scan_delay\([0-9]\)/scan_wait\1/g' $(TOP)/final.def > $(BUILD)/shares_bad/npe_top.def
+	@sed -e 's/^scan_delay/scan_wait/' $(TOP)/hold_cells.txt > $(BUILD)/shares_bad/top_record.txt
+	@! cmp -s $(TOP)/hold_cells.txt $(BUILD)/shares_bad/top_record.txt || (echo "the top's record copy did not change"; exit 1)
+	@if $(SHARES_CHECK) npe_top $(BUILD)/shares_bad/npe_top.def --lef $(TILE)/views/npe_tile.lef \
+	  --hold-record $(BUILD)/shares_bad/top_record.txt > $(BUILD)/shares_bad/unnamed.log; \
+	then echo "shares check passed recorded hold cells under another name"; exit 1; \
+	elif grep -q "miss: recorded from hold steps, without a hold cell name: [0-9]* (scan_wait" $(BUILD)/shares_bad/unnamed.log; \
+	then grep -h "miss:\|^hold record" $(BUILD)/shares_bad/unnamed.log; echo "shares check fails on recorded cells that it would not count, as it must"; \
+	else cat $(BUILD)/shares_bad/unnamed.log; echo "shares check failed, but not on the renamed cells"; exit 1; fi
 
 # scan shift through every chain
 # The top runs with each tile as a shift register of its traced chain lengths, since the tile

@@ -403,6 +403,7 @@ def check_top(args, design, sizes, classes, outputs_of, failures):
                            f"macro {name} lies outside the die")
 
     # tile rows and orientation
+    channels = []
     for name, master, location, box in tiles:
         index = int(re.search(r"(\d+)$", name).group(1))
         wanted = "N" if index < 4 else "FS"
@@ -413,11 +414,13 @@ def check_top(args, design, sizes, classes, outputs_of, failures):
             for column in range(3):
                 dx, dy = gap(boxes[row + column], boxes[row + column + 1])
                 failures.check(boxes[row + column][0] < boxes[row + column + 1][0], f"tile {row + column + 1} is not east of tile {row + column}")
-                failures.check(dx <= CHANNEL_MAX_UM, f"channel between tiles {row + column} and {row + column + 1} is {dx:.1f} um")
+                failures.check(dx <= CHANNEL_MAX_UM, f"channel between tiles {row + column} and {row + column + 1} is {dx:.3f} um")
+                channels.append(dx)
         for column in range(4):
             dx, dy = gap(boxes[column], boxes[column + 4])
             failures.check(boxes[column][1] < boxes[column + 4][1], f"tile {column + 4} is not north of tile {column}")
-            failures.check(dy <= CHANNEL_MAX_UM, f"central channel at column {column} is {dy:.1f} um")
+            failures.check(dy <= CHANNEL_MAX_UM, f"central channel at column {column} is {dy:.3f} um")
+            channels.append(dy)
 
     # context SRAMs beside their tiles, pin edge towards the tile; feeder SRAMs west of the tiles
     tile_boxes = {int(re.search(r"(\d+)$", t[0]).group(1)): t[3] for t in tiles if t[3]}
@@ -451,7 +454,7 @@ def check_top(args, design, sizes, classes, outputs_of, failures):
     lengths = []
     if args.chains:
         lengths = check_chains(design, failures, outputs_of, args.chains, None, r"sync_stage1", args.tile_chains)
-    return {"aspect": aspect, "die": (width, height), "chains": lengths}
+    return {"aspect": aspect, "die": (width, height), "channels": channels, "chains": lengths}
 
 
 def main():
@@ -486,6 +489,10 @@ def main():
     for key, value in figures.items():
         if key == "chains":
             print(f"chains: {len(value)}, flops {min(value) if value else 0} to {max(value) if value else 0}")
+        elif key == "channels":
+            print(f"channels: {len(value)}, {min(value):.3f} to {max(value):.3f} um" if value else "channels: none measured")
+        elif key == "die":
+            print(f"die: {value[0]:.3f} x {value[1]:.3f} um")
         elif isinstance(value, float):
             print(f"{key}: {value:.3f}")
         else:

@@ -12,8 +12,15 @@ from check_floorplan import KIT, read_lef_cells
 SLVT_MAX_SHARE = 0.35
 HOLD_AREA_BELOW = 0.08
 
-# Hold repair names each buffer that it inserts hold<N>, and uses plain or hold buffers.
-HOLD_NAME = re.compile(r"hold\d+")
+# Names that the flow's hold steps give the cells they insert, each with a number: hold repair
+# (also where setup repair mends the hold that its own moves break), one buffer at each end
+# within the hold margin, and the delay line ahead of the first register of a top chain. All of
+# them are plain or hold buffers.
+HOLD_NAMES = {
+    "hold repair": re.compile(r"hold\d+"),
+    "ends within the margin": re.compile(r"hold_narrow\d+"),
+    "scan input delay": re.compile(r"scan_delay\d+"),
+}
 HOLD_MASTER = re.compile(r"(BUF|HB)\w+_ASAP7_75t_\w+")
 
 # physical cells, outside both shares
@@ -44,12 +51,24 @@ def read_components(path):
     return components, declared, unparsed
 
 
+def hold_kind(instance):
+    for kind, pattern in HOLD_NAMES.items():
+        if pattern.fullmatch(instance):
+            return kind
+    return None
+
+
+def some(names):
+    names = sorted(names)
+    return ", ".join(names[:3]) + (f" and {len(names) - 3} more" if len(names) > 3 else "")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=["npe_tile", "npe_top"])
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF (the tile's abstract at the top)")
-    parser.add_argument("--hold-record", help="the flow's list of cells that hold repair added")
+    parser.add_argument("--hold-record", help="the flow's list of cells that its hold steps added")
     args = parser.parse_args()
 
     lefs = [f"{KIT}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")]
@@ -73,6 +92,9 @@ def main():
     area = 0.0
     hold_cells = 0
     hold_area = 0.0
+    hold_by_kind = dict.fromkeys(HOLD_NAMES, 0)
+    named = set()
+    counted = set()
     spares = 0
     unknown = set()
     for instance, master in components:
@@ -86,13 +108,18 @@ def main():
             spares += 1
             continue
         width, height = sizes[master]
+        name = instance.replace("\\", "")
+        counted.add(name)
         cells += 1
         area += width * height
         if master.endswith("_SL"):
             slvt += 1
-        if HOLD_NAME.fullmatch(instance.replace("\\", "")):
+        kind = hold_kind(name)
+        if kind:
             if not HOLD_MASTER.fullmatch(master):
                 misses.append(f"{instance} is named as a hold buffer but is a {master}")
+            named.add(name)
+            hold_by_kind[kind] += 1
             hold_cells += 1
             hold_area += width * height
     if unknown:
@@ -102,16 +129,23 @@ def main():
         print(f"SHARES FAIL: {args.level}, no standard cell in {args.def_file}")
         return 1
 
-    # Every cell that the flow recorded from hold repair, and that is still placed, must carry
-    # the name that this check counts.
+    # The cells that the flow recorded from its hold steps, where still placed, and the cells
+    # counted by name must be the same.
     if args.hold_record:
         with open(args.hold_record) as handle:
-            recorded = {line.strip() for line in handle if line.strip()}
-        placed = {instance.replace("\\", "") for instance, _ in components}
-        for name in sorted(recorded & placed):
-            if not HOLD_NAME.fullmatch(name):
-                misses.append(f"{name} is recorded from hold repair but not named hold<N>")
-        print(f"hold record: {len(recorded)} cells, {len(recorded & placed)} still placed")
+            recorded = {line.strip().replace("\\", "") for line in handle if line.strip()}
+        kept = recorded & counted
+        unnamed = kept - named
+        unrecorded = named - recorded
+        if unnamed:
+            misses.append(f"recorded from hold steps, without a hold cell name: {len(unnamed)} ({some(unnamed)})")
+        if unrecorded:
+            misses.append(f"named as hold cells, recorded by no hold step: {len(unrecorded)} ({some(unrecorded)})")
+        print(f"hold record: {len(recorded)} cells, {len(kept)} still placed, {len(named)} named as hold cells")
+    elif named:
+        misses.append(f"named as hold cells, with no hold record given: {len(named)} ({some(named)})")
+    else:
+        print("hold record: none given, and no cell is named as a hold cell")
 
     slvt_share = slvt / cells
     hold_share = hold_area / area
@@ -122,7 +156,8 @@ def main():
 
     print(f"cells: {cells}, cell area {area:.1f} um2 (taps, fill, decaps, macros and {spares} spares aside)")
     print(f"slvt: {slvt} cells, {100 * slvt_share:.2f}% of cells")
-    print(f"hold buffers: {hold_cells} cells, {hold_area:.1f} um2, {100 * hold_share:.2f}% of cell area")
+    kinds = ", ".join(f"{kind} {count}" for kind, count in hold_by_kind.items())
+    print(f"hold buffers: {hold_cells} cells ({kinds}), {hold_area:.1f} um2, {100 * hold_share:.2f}% of cell area")
     for line in misses:
         print(f"  miss: {line}")
     verdict = "FAIL" if misses else "PASS"

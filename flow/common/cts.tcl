@@ -57,7 +57,10 @@ estimate_parasitics -placement
 report_stage cts_tree
 
 # repair
+# Setup repair mends the hold that its own moves break, and those buffers are hold cells too.
+set before_setup [lmap inst [[ord::get_db_block] getInsts] { $inst getName }]
 repair_timing -setup -setup_margin $setup_margin
+record_new_cells hold $before_setup $hold_cell_pattern
 set before_hold [lmap inst [[ord::get_db_block] getInsts] { $inst getName }]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

@@ -24,7 +24,9 @@ report_stage global_route_before_repair
 # repair
 # Only what the routed wires broke is repaired, and the routes of the changed nets follow.
 global_route -start_incremental
+set before_setup [lmap inst [[ord::get_db_block] getInsts] { $inst getName }]
 repair_timing -setup -setup_margin $setup_margin
+record_new_cells hold $before_setup $hold_cell_pattern
 set before_hold [lmap inst [[ord::get_db_block] getInsts] { $inst getName }]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

@@ -1,7 +1,8 @@
 # Figures of a stage behind the clock tree: slack at each corner, the tree, cell area
 
-# names of the cells that a step added, kept for the reports of later stages
-proc record_new_cells {kind before} {
+# cells that a step added, or those of them whose names match a pattern, kept for the shares check
+# The fill that a repair of the routed layout lays again is left out.
+proc record_new_cells {kind before {pattern ""}} {
   global build_dir
   set known [dict create]
   foreach name $before { dict set known $name 1 }
@@ -13,7 +14,9 @@ proc record_new_cells {kind before} {
     close $in
   }
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $known [$inst getName]]} { lappend added [$inst getName] }
+    set name [$inst getName]
+    if {[dict exists $known $name] || [regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+    if {$pattern eq "" || [regexp $pattern $name]} { lappend added $name }
   }
   set out [open $file w]
   puts $out [join [lsort -unique $added] "\n"]
@@ -24,6 +27,30 @@ proc cell_area {inst} {
   set master [$inst getMaster]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+# Names that the hold steps give the cells they insert: hold repair (also where setup repair
+# mends the hold that its own moves break), one buffer at each end within the hold margin, and
+# the delay line ahead of the first register of a top chain. The shares check counts the same.
+set hold_cell_pattern {^(hold|hold_narrow|scan_delay)[0-9]+$}
+
+# hold cells, their area and the cell area, with macros, taps, fill and spares aside
+proc hold_share {} {
+  set hold_cells 0
+  set hold_area 0.0
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]
+        || [string match spare_* [$inst getName]]} continue
+    set size [cell_area $inst]
+    set area [expr {$area + $size}]
+    if {[regexp $::hold_cell_pattern [$inst getName]]} {
+      incr hold_cells
+      set hold_area [expr {$hold_area + $size}]
+    }
+  }
+  list $hold_cells $hold_area $area
 }
 
 proc report_stage {stage} {
@@ -66,20 +93,9 @@ proc report_stage {stage} {
     dict incr by_vt $vt
   }
   puts $out [format "cells %d (taps and fill aside), area %.1f um2; by threshold: %s" $cells $area $by_vt]
-  set hold_file $build_dir/hold_cells.txt
-  if {[file exists $hold_file]} {
-    set in [open $hold_file]
-    set hold_cells 0
-    set hold_area 0.0
-    foreach name [split [string trim [read $in]] "\n"] {
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} continue
-      incr hold_cells
-      set hold_area [expr {$hold_area + [cell_area $inst]}]
-    }
-    close $in
-    puts $out [format "hold cells %d, %.1f um2, %.2f%% of the cell area" $hold_cells $hold_area [expr {100.0 * $hold_area / $area}]]
-  }
+  lassign [hold_share] hold_cells hold_area share_area
+  puts $out [format "hold cells %d, %.1f um2, %.2f%% of the cell area of %.1f um2 (spares aside)" \
+    $hold_cells $hold_area [expr {100.0 * $hold_area / $share_area}] $share_area]
   close $out
 
   foreach corner $timing_corners {

@@ -6,6 +6,7 @@
 
 source flow/common/setup.tcl
 source flow/npe_top/corners.tcl
+source flow/common/report_stage.tcl
 source flow/npe_top/route_settings.tcl
 source $::env(SWAP_FILE)
 
@@ -30,26 +31,15 @@ foreach {name master} $clock_swaps {
 }
 
 # Hold ends that the routed wires or the swaps broke are mended on the routed layout.
+set before_hold [lmap inst [$block getInsts] { $inst getName }]
 repair_routed_hold $routed_hold_margin $asap7_dir/rcx_patterns.rules
+record_new_cells hold $before_hold
 
 # timing on extracted wires
 extract_for_timing $asap7_dir/rcx_patterns.rules
-set dbu [$block getDbUnitsPerMicron]
-set hold_count 0
-set hold_area 0.0
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  set cell_area [expr {$cell_area + $area}]
-  if {[string match hold* [$inst getName]]} {
-    incr hold_count
-    set hold_area [expr {$hold_area + $area}]
-  }
-}
+lassign [hold_share] hold_count hold_area cell_area
 set report [open $build_dir/final_report.txt w]
-puts $report [format "hold buffers: %d cells, %.1f um2 of %.1f um2 (%.2f%%)" $hold_count $hold_area $cell_area \
+puts $report [format "hold cells: %d, %.1f um2 of %.1f um2 (%.2f%%, spares aside)" $hold_count $hold_area $cell_area \
   [expr {100.0 * $hold_area / $cell_area}]]
 foreach corner {SS FF} {
   lassign [latency_summary $corner] count low high mean spread

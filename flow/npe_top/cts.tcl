@@ -2,7 +2,11 @@
 
 source flow/common/setup.tcl
 source flow/npe_top/corners.tcl
+source flow/common/report_stage.tcl
 source flow/npe_top/cts_settings.tcl
+
+# The list of hold cells starts with this stage, and later stages add to it.
+file delete $build_dir/hold_cells.txt
 
 # Trim of the routed clock against its estimate (ps, SS), from a trial layout that was built
 # without one (flow/npe_top/trunk_trim.tcl): the tile pins are balanced on their estimate plus
@@ -336,14 +340,16 @@ close $out
 foreach corner {SS FF} { note "before repair [slack_summary $corner]" }
 
 # repair
-set before [dict create]
-foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+# Setup repair mends the hold that its own moves break, and those buffers are hold cells too.
+set before_setup [lmap inst [$block getInsts] { $inst getName }]
 repair_timing -setup -setup_margin $setup_margin
+record_new_cells hold $before_setup $hold_cell_pattern
 set after_setup [dict create]
 foreach inst [$block getInsts] { dict set after_setup [$inst getName] 1 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+record_new_cells hold [dict keys $after_setup]
 estimate_parasitics -placement
 
 # hold buffers

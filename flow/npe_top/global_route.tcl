@@ -2,6 +2,7 @@
 
 source flow/common/setup.tcl
 source flow/npe_top/corners.tcl
+source flow/common/report_stage.tcl
 source flow/npe_top/route_settings.tcl
 
 set ::clock_tree_built 1
@@ -38,6 +39,7 @@ foreach bterm [$block getBTerms] {
 # register's hold needs a delay line in front of it.
 # The port's net may reach the register through several buffers: the port buffer and those that
 # slew repair put on a long wire from a pin that stays where release 1.3 had it.
+set before_delay [lmap inst [$block getInsts] { $inst getName }]
 foreach bterm [$block getBTerms] {
   if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
   set nets [list [$bterm getNet]]
@@ -62,6 +64,7 @@ foreach bterm [$block getBTerms] {
     insert_buffer -buffer_cell $scan_delay_buffer -load_pins [get_pins $first] -buffer_name scan_delay -net_name scan_delay_net
   }
 }
+record_new_cells hold $before_delay
 detailed_placement
 
 global_route -congestion_report_file $build_dir/congestion.rpt -verbose
@@ -76,11 +79,16 @@ estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design_all_nets -slew_margin $slew_margin -cap_margin $slew_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+# Setup repair mends the hold that its own moves break, and those buffers are hold cells too.
+set before_setup [lmap inst [$block getInsts] { $inst getName }]
 repair_timing -setup -setup_margin $setup_margin
+record_new_cells hold $before_setup $hold_cell_pattern
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design_all_nets -slew_margin $slew_margin -cap_margin $slew_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+set before_hold [lmap inst [$block getInsts] { $inst getName }]
 repair_missed_hold 0 $hold_buffer_percent
+record_new_cells hold $before_hold
 
 # narrow hold
 # Ends that meet hold by less than the margin get one buffer each: sign-off read hold up to
@@ -97,6 +105,7 @@ foreach inst [$block getInsts] {
   }
 }
 set narrow_buffers 0
+set before_narrow [lmap inst [$block getInsts] { $inst getName }]
 foreach pin $ends {
   set slack [get_property $pin slack_min]
   if {![string is double -strict $slack] || $slack > 1e6} continue
@@ -105,6 +114,7 @@ foreach pin $ends {
   insert_buffer -buffer_cell $hold_buffer -load_pins $pin -buffer_name hold_narrow -net_name hold_narrow_net
   incr narrow_buffers
 }
+record_new_cells hold $before_narrow
 puts "ends within the hold margin: $narrow_buffers buffers"
 
 # output port nets
