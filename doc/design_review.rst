@@ -17,7 +17,10 @@ reviewer with no part in either, against the requirements, the plan, the flow
 scripts and a first routed tile and top with spares. M1 to M4 are the mutants
 that the sign-off command's draw left on release 2.0's RTL, each with its test
 or the argument that no input sequence at the level's ports can tell it from
-the design.
+the design. F1 to F5 are faults of release 2.0 that tests at the top's ports and
+a reading of the project's own checks showed, each with a test that fails on
+release 2.0.
+
 Every fix below is part of the *Wroxham-NPE specification* and the
 *Wroxham-NPE interface specification*.
 
@@ -154,7 +157,7 @@ RTL, the four-buffer trunk), whose record gives the report lines.
      - The interface specification still said that an idle lane's fields carry no meaning, and nothing in it said that ``det_tap_pattern[9]`` follows ``det_tap_valid[1]``. A lane with ``det_tap_coef`` not 0 and its valid at 0 broke no written rule at the ports, though the interface is what the bench and the integrator work from.
      - Serious
      - The interface states the idle value (every field 0 while the lane's valid is 0, from ``q + 3`` of a main reset on), marked as release 1.3's, in the port table, the budgets paragraph and Tap outputs, with bit 9 equal to ``det_tap_valid[1]`` and bit 4 at 0.
-     - The bench's added check (``tap fields not 0``), written from that text: failed on release 1.2's RTL (release 1.3's ``make eco1-bench-bad``) and passes every run on the RTL and the final netlist, in the RTL since release 2.0. The four-state reset run checks the same value from cycle ``q + 3`` of the start reset, which the bench does not see, and fails on a lane bit without its valid (``make reset-x reset-x-idle-bad``); the tap bus alone under random updates and resets checks it in every cycle from the first edge in reset, and fails on a last station without its own clear (``make tapbus-idle tapbus-idle-bad``)
+     - The bench's added check (``tap fields not 0``), written from that text: failed on release 1.2's RTL (release 1.3's ``make eco1-bench-bad``) and passes every run on the RTL and the final netlist, in the RTL since release 2.0. The four-state reset run checks the same value from cycle ``q + 3`` of the start reset, which the bench does not see, and fails on a lane bit without its valid (``make reset-x reset-x-idle-bad``); the tap bus behind the reset synchronizer under random updates and resets checks it in every cycle from ``q + 3``, and fails on a last station without its own clear (``make tapbus-idle tapbus-idle-bad``)
    * - E2
      - The plan said that the outputs keep their timing arcs. ``det_tap_pattern[9]``, driven from a tie cell in release 1.2, has no arc in its Liberty and gains one through the port buffer of ``det_tap_valid[1]``, and both ``det_tap_valid`` nets gain an input (about 17 to 20 um of wire to the OR gate), on the two worst output paths (+226.6 and +251.2 ps at SS in run 27).
      - Minor
@@ -230,6 +233,31 @@ RTL, the four-buffer trunk), whose record gives the report lines.
      - Minor
      - None in the design. The tap bus and every tile keep one phase after any reset, so a tile's taps arrive just before an insert cycle and forcing the insert changes nothing. The configuration differs in the first reset cycle only, and the tiles keep the value of their last reset edge, the reset value for any reset of three cycles or more. Tile 7's stale count of at most 3 runs out by ``r + 18``, before the first vector that can reach column 3 after a reset issues. Row 1's results of position 2 are ignored by the register file and dropped by back-substitution, and row 0's carry their own values.
      - The arguments, worked from the RTL and not run as proofs; the tap bus run (a project check) kills ``insert`` stuck at 1, since it drives taps in any cycle
+   * - F1
+     - Each reset synchronizer cleared its second stage straight from the pin, so the logic entered reset one cycle early, through one flop that could go metastable and that drives ``det_head_busy``, every synchronous reset and every clock-gate enable. ``det_head_busy`` rose in ``q + 1``, and a ring byte sampled in ``q + 1`` left as 0.
+     - Serious
+     - Only the first stage samples the pin and the second takes only the first, in both instances. The crossing entries of the top's sign-off configuration name the first stages alone. Updates due in ``q + 2`` now leave, and the idle value holds from ``q + 3``.
+     - rst_edges (fails on release 2.0's RTL on all three outputs); every run's ``det_head_busy`` check in ``q`` and ``q + 1``; the tap bus run behind the synchronizer (fails with release 2.0's synchronizer); the sign-off command's crossings check
+   * - F2
+     - A parking full of pairs that the detector never decides dropped every new pair, marked pairs too, so no marked decision found its entry, the feeder stayed unaligned and no update left until ``rst_n``. A head mark taken before the parking filled kept ``det_head_busy`` at 1.
+     - Serious
+     - A pair that finds 1,024 parked after the decision of its cycle takes the oldest pair's place, and the oldest passes as taken (entry retired, head mark reached) and is counted in SMP_DROPPED.
+     - parking_full (release 2.0's RTL loses 1,097 of 1,506 updates and never ends its switches); the model's overflow test
+   * - F3
+     - The design's assertions were disabled only in reset and before the first one, and the synchronized resets are inactive in ``scan_mode``, so shifting legal random data stopped the simulation on ``copy_matches_active``.
+     - Minor
+     - Every assertion is off while ``scan_en`` is 1 and stays off until the next functional reset. Assertions are not synthesized, so no netlist changes.
+     - scan_shift (release 2.0's RTL stops four shift cycles in); the bench rule that a run passes only with the simulator's exit code 0, without which the four-state simulator's report of a failed assertion went unseen
+   * - F4
+     - The shares check counted only cells named ``hold<N>``, while the top's route inserts ``hold_narrow`` buffers and a ``scan_delay`` line for hold, the top kept no record of its hold cells, and the tile's record missed the hold buffers that setup repair inserts. The top's hold-buffer share was a lower bound.
+     - Minor
+     - Every cell that a hold step inserts is counted at both levels, both levels keep the record, and the check fails a recorded cell without a hold name and a hold-named cell that no step recorded.
+     - ``make shares shares-record-bad``, in the project checks
+   * - F5
+     - The top's floorplan check (aspect, channels, pin sides, macro orientation, chains) ran in no target of ``make signoff`` or CI, so release 2.0 did not run it.
+     - Minor
+     - It is a project check, with a bad input whose widened channel must fail.
+     - ``make floorplan-check-top floorplan-check-top-bad``, in the project checks
 The review also worked the following through and found them sound: the row
 schedule with at most one read, one write-back and one boundary start per
 cycle, the queue and interlock on order-5 de Bruijn bits, the tap bus with one

@@ -1037,14 +1037,15 @@ kept close to the mean arrival.
 RTL freeze
 ==========
 
-The RTL is frozen at commit e5b2f12, which takes the quiet tap lanes of release
-1.3 (Dispatcher and tap bus) into the RTL and the testbench. The reason is
-release 1.3's idle value, which release 1.3 made as a change on the routed top
-and which release 2.0 builds from the RTL. The freeze before it, at commit
-f9c17bd, registered the tile's reset at its port (flat timing had found
-``rst_n`` entering tile logic unregistered), and the outlines above are frozen
-with it. From here an RTL change needs a reason from a report, a review or a
-failing test, and the runs table names it.
+The RTL is frozen at commit 1482cdd, which mends the reset synchronizers, the
+full parking and the assertions in scan shift (design review F1 to F3). Its
+reason is the bench runs rst_edges, parking_full and scan_shift, which fail on
+the RTL before it. The freezes before it were at commit e5b2f12, which took the
+quiet tap lanes into the RTL, and at commit f9c17bd, which registered the
+tile's reset at its port (flat timing had found ``rst_n`` entering tile logic
+unregistered), and the outlines above are frozen with it. From here an RTL
+change needs a reason from a report, a review or a failing test, and the runs
+table names it.
 
 Power and IR drop
 =================
@@ -1289,7 +1290,8 @@ queues, the drops, the interlock and the head switches, and writes the expected
 files of every bench run. Two testbenches are written from the specifications
 alone. The top-level testbench tests the tile where it stands, through the
 top's ports, and its runs are workload, random, bypass, lags, head, ring,
-rst_main, rst_ring, rst_both, forget, drops and streams. The tile's own
+rst_main, rst_ring, rst_both, forget, drops, streams, rst_edges, parking_full
+and scan_shift. The tile's own
 testbench (``npe_tile_tb``) judges the hardened tile at its own ports in every
 cycle where the interface specification defines an output, the context word
 and the status outputs included. Its runs are workload (one vector every four
@@ -1309,19 +1311,39 @@ and saves them after one vector each, so that the rotation's saturation at 24
 bits acts in both directions; at the top the entries stay below 2^22 (Word
 widths).
 
+Three runs check the block at the edges of its operation. The rst_edges run
+resets the main domain with both lanes busy and again while quiet, and the ring
+domain twice, and checks the outputs in cycles ``q + 1`` to ``q + 3``: the
+updates due in ``q + 2`` must leave with their taps, ``det_head_busy`` must rise
+in ``q + 2`` and not before, and a ring byte or frame marker sampled in
+``q + 1`` must leave in ``q + 2``. The parking_full run gives up a stream until
+1,024 pairs are parked, then starts new streams whose marked decisions must
+realign the feeder, with head marks passed both by a jump and by the discard of
+the oldest pair, and checks every tap and counter against the model. The
+scan_shift run shifts for 400 cycles at 100 MHz with random inputs after
+traffic, then resets, programs and runs a checked workload with a head switch.
+Every run also checks ``det_head_busy`` in cycles ``q`` and ``q + 1`` of each
+main reset, and a run passes only if the simulator exits with 0, which a failed
+assertion of the design prevents.
+
 Assertions must check that the update latency is 50 cycles, that a
 same-pattern vector issued exactly 16 cycles after the last one reads its rows
 through the bypass, that no feeder bank sees two requests in one cycle and that
-every ``stat_idle`` is 1 at the load point of a head switch.
+every ``stat_idle`` is 1 at the load point of a head switch. They are off from
+the first cycle of scan shift until the next functional reset has acted, since
+the shifted state means nothing.
 A four-state simulation checks that no control output is unknown after each
 reset at its minimum length from an unknown start. The same run also checks the
 idle value: every field of a tap lane whose valid is not 1 is a known 0 from
 cycle ``q + 3`` of the reset on, the reset cycles included, which the bench's
-own check cannot see in the reset that starts each run. A run of the tap bus alone drives random updates and
-random resets of 1 to 6 cycles and checks the same value in every cycle from
-the first edge in reset on; it counts the resets whose first edge finds an
-update arriving at a lane's last station, the case that the last station's own
-clear decides, and fails if fewer than 50 of them occur. Its scoreboard follows
+own check cannot see in the reset that starts each run. A run of the tap bus
+behind the main reset synchronizer drives random updates and random resets of
+1 to 6 cycles at the synchronizer's pin and checks the same value in every
+cycle from ``q + 3`` of the first reset on. Every update at a lane's last
+station in ``q + 1`` must leave in ``q + 2``. The run counts the resets that
+find an update arriving at a last station in ``q + 2``, the case that the last
+station's own clear decides, and fails if fewer than 50 of them occur or fewer
+than 50 updates are due in ``q + 2``. Its scoreboard follows
 every update to its tile's lane: each must leave once, in order, with its
 fields and column, within ten cycles, unless a reset takes it first.
 
