@@ -2,6 +2,8 @@
 #   make bench            every run in Poppy
 #   make bench-verilator  every run in Verilator, as sign-off builds it
 #   make bench-poppy-NAME or bench-verilator-NAME for one run
+# A run named CASE+CASE runs those cases back to back in one simulation (+test=CASE,CASE), as
+# the bench plusargs of designs/npe_top.json do.
 
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
@@ -9,8 +11,8 @@ POPPY ?= poppy
 VERILATOR ?= verilator
 
 BENCH_TOP := npe_tb
-BENCH_RUNS := workload random bypass lags head ring rst_main rst_ring rst_both forget drops streams \
-  rst_edges parking_full scan_shift
+BENCH_RUNS := workload random bypass lags scan_shift+head ring rst_edges+rst_main rst_ring rst_both \
+  forget drops parking_full+streams
 BENCH_PERIOD_NS ?= 1.0
 BENCH_SEED ?= 1
 BENCH_DIR := $(BUILD)/bench
@@ -21,9 +23,11 @@ BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 BENCH_FILES ?= tb/files.f
 BENCH_SOURCES := $(shell sed -e 's://.*::' $(BENCH_FILES))
 
-# rst_both starts the block from a random state in Poppy; in Verilator the
-# RTL assertions would judge that state before the reset has acted
+# rst_both starts the block from a random state
 POPPY_START_rst_both := --two-state=random:$(BENCH_SEED) --two-state-module npe_top
+VERILATOR_START_rst_both := +verilator+rand+reset+2 +verilator+seed+7
+
+comma := ,
 
 
 # A run passes when the simulator exits with 0 and its last line, the simulators' own report aside,
@@ -48,7 +52,7 @@ $(BENCH_RUNS:%=bench-poppy-%): bench-poppy-%: $(BENCH_FILES) $(BENCH_SOURCES)
 	@echo "== bench $* (Poppy)"
 	@start=$$(date +%s); \
 	$(POPPY) sim -f $(BENCH_FILES) $(BENCH_CELLS) --top $(BENCH_TOP) --timescale 1ns/1ps \
-	  --seed $(BENCH_SEED) $(POPPY_START_$*) +test=$* +period_ns=$(BENCH_PERIOD_NS) \
+	  --seed $(BENCH_SEED) $(POPPY_START_$*) +test=$(subst +,$(comma),$*) +period_ns=$(BENCH_PERIOD_NS) \
 	  > $(BENCH_DIR)/poppy/$*.log 2>&1; code=$$?; \
 	$(call bench_verdict,$(BENCH_DIR)/poppy/$*.log,$*,$$code)
 
@@ -63,7 +67,7 @@ $(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_FILES) $(BENCH_SOURCES)
 $(BENCH_RUNS:%=bench-verilator-%): bench-verilator-%: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 	@echo "== bench $* (Verilator)"
 	@start=$$(date +%s); \
-	$< +test=$* $(VERILATOR_START_$*) +period_ns=$(BENCH_PERIOD_NS) \
+	$< +test=$(subst +,$(comma),$*) $(VERILATOR_START_$*) +period_ns=$(BENCH_PERIOD_NS) \
 	  > $(BENCH_DIR)/verilator/$*.log 2>&1; code=$$?; \
 	$(call bench_verdict,$(BENCH_DIR)/verilator/$*.log,$*,$$code)
 
