@@ -80,17 +80,14 @@
    "+test=random",
    "+test=bypass",
    "+test=lags",
-   "+test=head",
+   "+test=scan_shift,head",
    "+test=ring",
-   "+test=rst_main",
+   "+test=rst_edges,rst_main",
    "+test=rst_ring",
    "+test=rst_both +verilator+rand+reset+2 +verilator+seed+7",
    "+test=forget",
    "+test=drops",
-   "+test=streams",
-   "+test=rst_edges",
-   "+test=parking_full",
-   "+test=scan_shift"
+   "+test=parking_full,streams"
   ],
   "timescale": "1ns/1ps"
  },

@@ -93,7 +93,10 @@ module npe_tb;
   );
 
   // run settings
+  string case_names [$];
   string test_name;
+  int    case_index = 0;
+  bit    seed_given = 0;
   int    seed;
   real   clk_period = 1.0;
   real   ring_high = 10.0;
@@ -135,6 +138,8 @@ module npe_tb;
   function automatic void fail(string message);
     if (finished)
       return;
+    if (test_name != "")
+      message = {test_name, ": ", message};
     error_count++;
     if (error_count == 1)
       first_error = message;
@@ -179,18 +184,36 @@ module npe_tb;
     return 1;
   endfunction
 
+  // +test=NAME or +test=NAME,NAME,... for cases run back to back
   task automatic read_settings();
-    real period_arg;
-    int  drift_ps;
+    real   period_arg;
+    string list;
+    int    start = 0;
 
-    if (!$value$plusargs("test=%s", test_name)) begin
+    if (!$value$plusargs("test=%s", list)) begin
       fail("no +test=NAME given");
       end_run();
     end
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        if (i == start) begin
+          fail($sformatf("empty case name in +test=%s", list));
+          end_run();
+        end
+        case_names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
     if ($value$plusargs("period_ns=%f", period_arg))
       clk_period = period_arg;
     void'($value$plusargs("max_errors=%d", max_errors));
-    if (!$value$plusargs("seed=%d", seed))
+    seed_given = $value$plusargs("seed=%d", seed);
+  endtask
+
+  // Each case draws from its own seed, as in a run of its own.
+  task automatic case_settings();
+    int drift_ps;
+
+    if (!seed_given)
       seed = name_hash(test_name);
     void'($urandom(seed));
 
@@ -1256,7 +1279,7 @@ module npe_tb;
     length = stop - start;
     length -= length % 16;
     if (first < 0 || length < 2000) begin
-      fail($sformatf("workload: steady-state window of %0d cycles", length));
+      fail($sformatf("steady-state window of %0d cycles", length));
       return;
     end
     for (longint i = start; i < start + length; i++)
@@ -1377,20 +1400,20 @@ module npe_tb;
 
     // run-specific coverage of the resets
     if (test_name == "rst_ring" && ring_steps_done != RING_STEPS)
-      fail($sformatf("rst_ring: the stim left room for %0d of %0d ring resets",
+      fail($sformatf("the stim left room for %0d of %0d ring resets",
                      ring_steps_done, RING_STEPS));
     if ((test_name == "rst_main" || test_name == "rst_both") && resets_with_traffic == 0)
       fail("no stim reset is followed by traffic in its first cycle");
     if (test_name == "rst_edges" && (edge_expected < 2 || edge_updates != edge_expected || busy_edges < 2))
-      fail($sformatf("rst_edges: %0d of %0d updates due in q + 2 left, %0d resets with det_head_busy checked in q + 1",
+      fail($sformatf("%0d of %0d updates due in q + 2 left, %0d resets with det_head_busy checked in q + 1",
                      edge_updates, edge_expected, busy_edges));
     if (test_name == "parking_full" && (switches_seen != 2 || det_head_busy !== 1'b0))
-      fail($sformatf("parking_full: %0d of 2 head switches ended, det_head_busy %b at the end",
+      fail($sformatf("%0d of 2 head switches ended, det_head_busy %b at the end",
                      switches_seen, det_head_busy));
     if (test_name == "scan_shift" && shift_cycles_done != SHIFT_CYCLES)
-      fail($sformatf("scan_shift: %0d of %0d shift cycles", shift_cycles_done, SHIFT_CYCLES));
+      fail($sformatf("%0d of %0d shift cycles", shift_cycles_done, SHIFT_CYCLES));
     if (test_name == "head" && (load_points < 3 || load_writes != load_points))
-      fail($sformatf("head: %0d of %0d load points met by a timed ring write", load_writes,
+      fail($sformatf("%0d of %0d load points met by a timed ring write", load_writes,
                      load_points));
     if (ring_writes_started != ring_total)
       fail($sformatf("stim started %0d of %0d ring writes", ring_writes_started, ring_total));
@@ -1409,40 +1432,124 @@ module npe_tb;
       ring_edge_reset(8'h87, 1'b0);
       ring_edge_reset(8'h05, 1'b1);
     end
-    $display("FIGURE cycles %0d", stim_cycles);
-    end_run();
   endtask
 
-  // run
+  // cases of one run
 
-  initial begin
-    int limit;
+  // Every variable that a case sets or counts, back to its value at the start of a run.
+  task automatic clear_case_state();
+    stim_cycles = 0;
+    tap_total = 0;
+    ring_total = 0;
+    matched = 0;
+    edge_expected = 0;
 
-    $timeformat(-9, 1, " ns", 12);
-    read_settings();
-    load_case();
-    if (error_count != 0)
-      end_run();
+    checking_main = 0;
+    checking_ring = 0;
+    record_window = 0;
+    release_count = 0;
+    release_cycle = 0;
+    window_origin = 0;
+    window_start_time = 0;
+    reset_cycles = 0;
+    cycles_since_reset = 0;
+    reset_busy = 0;
+    reset_outputs = 0;
+    quiet_taps = 0;
+    switch_pending = 0;
+    samples_started = 0;
+    busy_request = 0;
+    head_asked = 0;
+    busy_last = 1;
+    busy_touched = 1;
+    busy_rise = 0;
+    switches_seen = 0;
+    head_requests = 0;
+    busy_edges = 0;
+    edge_updates = 0;
+    updates_seen = 0;
+    tile_last_update = '{default: -100};
+    updates_since_reset = 0;
+    free_updates = 0;
+    free_updates_seen = 0;
     foreach (window_updates[i])
       window_updates[i] = 0;
+
+    ring_owned = 0;
+    writes_since_ring_reset = 0;
+    ring_queue.delete();
+    first_frames = 0;
+    spaced_writes = 0;
+    ring_stretch = 0.0;
+
+    stim_cycle = -1;
+    both_running = 0;
+    ring_steps_done = 0;
+    ring_plan_done = 1;
+    status_checks = 0;
+    load_points = 0;
+    load_writes = 0;
+    shift_cycles_done = 0;
+    resets_in_stim = 0;
+    resets_with_traffic = 0;
+    ring_writes_started = 0;
+  endtask
+
+  // Both resets again before the next case, once the ring is idle. The checkers rest until
+  // start_resets releases them, as at the start of a run.
+  task automatic restart_resets();
+    wait_ring_idle();
+    ring_owned = 1;
+    @(negedge clk);
+    checking_main = 0;
+    checking_ring = 0;
+    drive_idle();
+    rst_n = 1'b0;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+  endtask
+
+  longint run_cycles = 0;
+
+  task automatic run_case(input int index);
+    int limit;
+    int errors_before = error_count;
+
+    if (index != 0)
+      restart_resets();
+    test_name = case_names[index];
+    case_index = index;
+    clear_case_state();
+    case_settings();
+    load_case();
+    if (error_count != errors_before)
+      end_run();
+
+    // A later case starts at its own ring phase, set by one stretched low phase in its reset.
+    if (index != 0)
+      ring_stretch = ring_offset;
     clocks_on = 1;
 
-    // watchdog
+    // watchdog of this case
     limit = stim_cycles + 200000;
     fork
       begin
         repeat (limit)
           @(posedge clk);
-        fail($sformatf("watchdog: run not over after %0d cycles", limit));
-        end_run();
+        if (case_index == index) begin
+          fail($sformatf("watchdog: run not over after %0d cycles", limit));
+          end_run();
+        end
       end
     join_none
 
     // A random start (rst_both) can leave the design's own arming of its assertions set, so
     // they wait for the start resets.
-    $assertoff(0, dut);
+    if (index == 0)
+      $assertoff(0, dut);
     start_resets();
-    $asserton(0, dut);
+    if (index == 0)
+      $asserton(0, dut);
     configure();
 
     // stim cycle 0 is sampled a multiple of four cycles after the first
@@ -1453,6 +1560,20 @@ module npe_tb;
 
     run_stim();
     finish_run();
+    run_cycles += longint'(stim_cycles);
+    if (case_names.size() > 1)
+      note($sformatf("case %s done with %0d errors", test_name, error_count - errors_before));
+  endtask
+
+  // run
+
+  initial begin
+    $timeformat(-9, 1, " ns", 12);
+    read_settings();
+    foreach (case_names[index])
+      run_case(index);
+    $display("FIGURE cycles %0d", run_cycles);
+    end_run();
   end
 
 endmodule
