@@ -237,17 +237,17 @@ RTL, the four-buffer trunk), whose record gives the report lines.
      - Each reset synchronizer cleared its second stage straight from the pin, so the logic entered reset one cycle early, through one flop that could go metastable and that drives ``det_head_busy``, every synchronous reset and every clock-gate enable. ``det_head_busy`` rose in ``q + 1``, and a ring byte sampled in ``q + 1`` left as 0.
      - Serious
      - Only the first stage samples the pin and the second takes only the first, in both instances. The crossing entries of the top's sign-off configuration name the first stages alone. Updates due in ``q + 2`` now leave, and the idle value holds from ``q + 3``.
-     - rst_edges (fails on release 2.0's RTL on all three outputs); every run's ``det_head_busy`` check in ``q`` and ``q + 1``; the tap bus run behind the synchronizer (fails with release 2.0's synchronizer); the sign-off command's crossings check
+     - rst_edges case (fails on release 2.0's RTL on all three outputs); every case's ``det_head_busy`` check in ``q`` and ``q + 1``; the tap bus run behind the synchronizer (fails with release 2.0's synchronizer); the sign-off command's crossings check
    * - F2
      - A parking full of pairs that the detector never decides dropped every new pair, marked pairs too, so no marked decision found its entry, the feeder stayed unaligned and no update left until ``rst_n``. A head mark taken before the parking filled kept ``det_head_busy`` at 1.
      - Serious
      - A pair that finds 1,024 parked after the decision of its cycle takes the oldest pair's place, and the oldest passes as taken (entry retired, head mark reached) and is counted in SMP_DROPPED.
-     - parking_full (release 2.0's RTL loses 1,097 of 1,506 updates and never ends its switches); the model's overflow test
+     - parking_full case (release 2.0's RTL loses 1,097 of 1,506 updates and never ends its switches); the model's overflow test
    * - F3
      - The design's assertions were disabled only in reset and before the first one, and the synchronized resets are inactive in ``scan_mode``, so shifting legal random data stopped the simulation on ``copy_matches_active``.
      - Minor
      - Every assertion is off while ``scan_en`` is 1 and stays off until the next functional reset. Assertions are not synthesized, so no netlist changes.
-     - scan_shift (release 2.0's RTL stops four shift cycles in); the bench rule that a run passes only with the simulator's exit code 0, without which the four-state simulator's report of a failed assertion went unseen
+     - scan_shift case (release 2.0's RTL stops four shift cycles in); the bench rule that a run passes only with the simulator's exit code 0, without which the four-state simulator's report of a failed assertion went unseen
    * - F4
      - The shares check counted only cells named ``hold<N>``, while the top's route inserts ``hold_narrow`` buffers and a ``scan_delay`` line for hold, the top kept no record of its hold cells, and the tile's record missed the hold buffers that setup repair inserts. The top's hold-buffer share was a lower bound.
      - Minor

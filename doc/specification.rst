@@ -1039,7 +1039,7 @@ RTL freeze
 
 The RTL is frozen at commit 1482cdd, which mends the reset synchronizers, the
 full parking and the assertions in scan shift (design review F1 to F3). Its
-reason is the bench runs rst_edges, parking_full and scan_shift, which fail on
+reason is the bench cases rst_edges, parking_full and scan_shift, which fail on
 the RTL before it. The freezes before it were at commit e5b2f12, which took the
 quiet tap lanes into the RTL, and at commit f9c17bd, which registered the
 tile's reset at its port (flat timing had found ``rst_n`` entering tile logic
@@ -1289,9 +1289,11 @@ The Python model implements this specification bit for bit, including the
 queues, the drops, the interlock and the head switches, and writes the expected
 files of every bench run. Two testbenches are written from the specifications
 alone. The top-level testbench tests the tile where it stands, through the
-top's ports, and its runs are workload, random, bypass, lags, head, ring,
-rst_main, rst_ring, rst_both, forget, drops, streams, rst_edges, parking_full
-and scan_shift. The tile's own
+top's ports. Each of its cases is a stimulus with the model's expected files,
+and a run takes one case or several back to back, each after both resets and
+its own programming. The twelve runs are workload, random, bypass, lags,
+scan_shift then head, ring, rst_edges then rst_main, rst_ring, rst_both (from a
+random state), forget, drops, and parking_full then streams. The tile's own
 testbench (``npe_tile_tb``) judges the hardened tile at its own ports in every
 cycle where the interface specification defines an output, the context word
 and the status outputs included. Its runs are workload (one vector every four
@@ -1311,20 +1313,21 @@ and saves them after one vector each, so that the rotation's saturation at 24
 bits acts in both directions; at the top the entries stay below 2^22 (Word
 widths).
 
-Three runs check the block at the edges of its operation. The rst_edges run
+Three cases check the block at the edges of its operation. The rst_edges case
 resets the main domain with both lanes busy and again while quiet, and the ring
 domain twice, and checks the outputs in cycles ``q + 1`` to ``q + 3``: the
 updates due in ``q + 2`` must leave with their taps, ``det_head_busy`` must rise
 in ``q + 2`` and not before, and a ring byte or frame marker sampled in
-``q + 1`` must leave in ``q + 2``. The parking_full run gives up a stream until
+``q + 1`` must leave in ``q + 2``. The parking_full case gives up a stream until
 1,024 pairs are parked, then starts new streams whose marked decisions must
 realign the feeder, with head marks passed both by a jump and by the discard of
 the oldest pair, and checks every tap and counter against the model. The
-scan_shift run shifts for 400 cycles at 100 MHz with random inputs after
+scan_shift case shifts for 400 cycles at 100 MHz with random inputs after
 traffic, then resets, programs and runs a checked workload with a head switch.
-Every run also checks ``det_head_busy`` in cycles ``q`` and ``q + 1`` of each
+Every case also checks ``det_head_busy`` in cycles ``q`` and ``q + 1`` of each
 main reset, and a run passes only if the simulator exits with 0, which a failed
-assertion of the design prevents.
+assertion of the design prevents. Each new case runs first in its run, so that
+on the RTL before the repairs its own checks fail before any other.
 
 Assertions must check that the update latency is 50 cycles, that a
 same-pattern vector issued exactly 16 cycles after the last one reads its rows
