@@ -11,22 +11,22 @@ power the two instances. The ports and registers are specified in the
 *Wroxham-NPE interface specification* and the design in the *Wroxham-NPE
 specification*.
 
-Release 2.0 of the block comes from run 34, a clean checkout of commit
-5d8578c with an empty build folder, and both levels are signed off. It has
-release 1.3's function, ports, pins, pin order and outlines, with the quiet tap
-lanes of release 1.3 now built from the RTL, and both levels laid out again
-with spare cells for later changes in metal alone (see Metal-only changes).
-Every figure below names its run; those of run 34 describe release 2.0. Where
-a figure still names run 27 (release 1.2) or run 31 (release 1.3), it was not
-taken again for release 2.0, and the release record
-(``runs/12_release_2_0.rst``) gives the run 34 figure beside release 1.3's
-where one exists. Figures that rest on the SRAM models, which have a typical
+Release 2.1 of the block comes from run 36, a clean checkout of commit
+d985a02 with an empty build folder, and both levels are signed off. It has
+release 1.3's ports, pins, pin order and outlines and release 2.0's spare cells
+for later changes in metal alone (see Metal-only changes), with the reset
+synchronizers, the full parking and the assertions in scan shift repaired in
+the RTL. Every figure below names its run; those of run 36 describe release
+2.1. Where a figure still names run 27 (release 1.2), run 31 (release 1.3) or
+run 34 (release 2.0), it was not taken again for release 2.1, and the release
+record (``runs/13_release_2_1.rst``) gives the run 36 figure beside release
+2.0's where one exists. Figures that rest on the SRAM models, which have a typical
 view only, are estimates.
 
 Hand-off views
 ==============
 
-``make handoff`` gathers the views of release 2.0 into ``build/handoff`` and
+``make handoff`` gathers the views of release 2.1 into ``build/handoff`` and
 writes ``SHA256SUMS``. Both abstracts have every pin of release 1.3's, in the
 same place (``make lef-pins`` against the pin lists in ``runs/release_1_3``).
 The tile's own views come along for reference and for flat timing. The SoC
@@ -82,8 +82,9 @@ registers, not from the clock pin. The mean is taken over the rising-edge
 registers of the top level on that clock, each midway between its early and
 late arrival with the 5% derate, on the built tree. The tiles, the SRAMs and
 the clock gates are left out. The figures below are the sign-off command's, on
-its own extraction of the routed top (run 34, commit 5d8578c; release 1.3's
-were 461.3, 355.5 and 298.5 ps for ``clk``).
+its own extraction of the routed top (run 36, commit d985a02; release 2.0's
+were 467.0, 363.1 and 307.5 ps for ``clk``, and 177.6, 137.2 and 115.0 ps for
+``ring_clk``).
 
 .. list-table:: Mean clock arrival at the registers (ps)
    :header-rows: 1
@@ -94,13 +95,13 @@ were 461.3, 355.5 and 298.5 ps for ``clk``).
      - TT
      - FF
    * - ``clk``
-     - 467.0
-     - 363.1
-     - 307.5
+     - 467.5
+     - 361.9
+     - 304.4
    * - ``ring_clk``
-     - 177.6
-     - 137.2
-     - 115.0
+     - 188.7
+     - 144.9
+     - 121.1
 
 The detector must be clocked so that its own registers see ``clk`` at that
 same mean arrival, at every corner. In other words, the SoC's tree balances
@@ -112,12 +113,12 @@ registers on the ``det_`` paths lie within 5.1 ps of the mean at SS and within
 6.9 ps at FF (sign-off timing of run 34), so the mean is a fair stand-in for
 each of them.
 
-Across both levels every flop sees at most 512.3 ps of insertion delay at SS
-and 353.9 ps at FF, and the skew over all flops is 85.0 ps at SS and 80.0 ps at
-FF in the functional mode, 84.8 and 73.7 ps in shift (flat timing of run 34,
-commit 5d8578c; release 1.3 had 507.3 and 346.8 ps of insertion and 86.3 and
-78.8 ps of skew). Both meet the limits of 600 ps and 100 ps. The skew also
-meets the aim of 90 ps, at SS with 5.0 ps to spare.
+Across both levels every flop sees at most 510.6 ps of insertion delay at SS
+and 355.8 ps at FF, and the skew over all flops is 83.3 ps at SS and 83.5 ps at
+FF in the functional mode, 82.9 and 80.5 ps in shift (flat timing of run 36,
+commit d985a02; release 2.0 had 512.3 and 353.9 ps of insertion and 85.0 and
+80.0 ps of skew). Both meet the limits of 600 ps and 100 ps. The skew also
+meets the aim of 90 ps, with 6.5 ps to spare.
 
 Detector interface timing
 =========================
@@ -145,52 +146,60 @@ which its ``det_tap_valid`` is 0, from cycle ``q + 3`` of a main reset on
 idle value. ``det_tap_pattern[9]`` equals ``det_tap_valid[1]``, so the Liberty
 views carry a clock-to-output arc for it; ``det_tap_pattern[4]`` is 0 in every
 cycle. The output slacks below are the sign-off command's (port slacks of runs
-27, 31 and 33):
+27, 31, 34 and 36):
 
-.. list-table:: ``det_tap`` output slacks, releases 1.2, 1.3 and 2.0 (ps)
+.. list-table:: ``det_tap`` output slacks, releases 1.2 to 2.1 (ps)
    :header-rows: 1
-   :widths: 30 18 17 17 18
+   :widths: 26 14 15 15 15 15
 
    * - Port
      - Check
      - Release 1.2
      - Release 1.3
      - Release 2.0
+     - Release 2.1
    * - ``det_tap_valid[0]``
      - setup at SS
      - +226.6
      - +198.9
      - +199.5
+     - +219.7
    * - ``det_tap_valid[1]``
      - setup at SS
      - +251.2
      - +240.8
      - +205.5
+     - +226.3
    * - ``det_tap_pattern[9]``
      - setup at SS
      - constant
      - +257.7
      - +206.0
+     - +222.5
    * - ``det_tap_coef``, worst bit
      - setup at SS
      - +255.8
      - +255.1
      - +257.4
+     - +273.8
    * - ``det_tap_pattern``, worst bit
      - hold at FF
      - +66.5
      - +66.6
      - +61.5
+     - +69.8
    * - ``det_tap_pattern[9]``
      - hold at FF
      - constant
      - +96.7
      - +124.5
+     - +116.1
    * - ``det_tap_valid``, worst bit
      - hold at FF
      - +98.3
      - +101.8
      - +123.6
+     - +117.2
 
 In release 1.3 ``det_tap_valid[0]`` lost 27.7 ps because its register's
 inverter also drives the clock-gate enable of the lane's last station, about
@@ -216,12 +225,12 @@ arrivals. The files contain no ``source`` and read in a plain OpenSTA session.
 the sign-off SDC within 1 ps on the same netlist and parasitics
 (``flow/check_handoff_sdc.py``). The sign-off SDC is read in OpenROAD with the
 abstracts of the tiles and SRAMs, as sign-off reads it, and the hand-off SDC in
-a plain OpenSTA session. In run 34 (as in run 27) all six files matched to
+a plain OpenSTA session. In run 36 (as in runs 27 and 34) all six files matched to
 within 0.01 ps at every port, and the comparison was seen to fail on a copy with one ``det_``
 input 2 ps late (``make handoff-sdc-bad``). The functional
 files take these reference registers:
 
-.. list-table:: Reference registers of the functional hand-off SDCs, run 34 (ps)
+.. list-table:: Reference registers of the functional hand-off SDCs, run 36 (ps)
    :header-rows: 1
    :widths: 10 14 46 15 15
 
@@ -232,34 +241,34 @@ files take these reference registers:
      - Late arrival
    * - SS
      - ``clk``
-     - ``u_tapbus.g_lane[1].g_station[3].u_station_reg.q[27]$_SDFF_PP1_``
-     - 435.00
-     - 499.00
+     - ``u_feeder.g_bank[0].u_buffer_reg.q[30]$_DFF_P_``
+     - 433.98
+     - 501.08
    * - SS
      - ``ring_clk``
-     - ``u_ring.u_regs.target1[4]$_DFF_P_``
-     - 163.54
-     - 191.72
+     - ``u_ring.u_status_receiver.data_out[17]$_DFF_P_``
+     - 173.64
+     - 203.82
    * - TT
      - ``clk``
-     - ``u_tapbus.g_lane[0].g_station[0].u_station_reg.q[26]$_DFF_P_``
-     - 337.89
-     - 388.12
+     - ``u_feeder.g_table[7].u_entry_reg.q[4]$_DFF_P_``
+     - 336.90
+     - 386.86
    * - TT
      - ``ring_clk``
-     - ``u_ring.u_regs.target0[3]$_DFF_P_``
-     - 126.92
-     - 147.39
+     - ``u_ring.u_config_sender.data_held[13]$_DFF_P_``
+     - 134.10
+     - 155.75
    * - FF
      - ``clk``
-     - ``spare_ctxram1_sdff0`` (a spare flop)
-     - 288.27
-     - 326.82
+     - ``u_dispatch.g_station[0].g_onward.u_data_reg.q[42]$_DFF_P_``
+     - 283.90
+     - 324.85
    * - FF
      - ``ring_clk``
-     - ``u_ring.u_regs.init_diag[0]$_DFF_P_``
-     - 106.79
-     - 123.23
+     - ``u_ring.u_status_receiver.data_out[76]$_DFF_P_``
+     - 112.31
+     - 129.91
 
 The shift-mode files name their own registers, whose midway arrivals lie within
 4 ps of these.
@@ -270,7 +279,7 @@ sign-off command's extraction does. In run 27 the hand-off parasitics and the
 sign-off command's were the same line for line at both levels, the date line
 aside. Each reference register above therefore sits on the mean arrival given
 under Clocks, midway between its early and late arrival, to within 0.05 ps at
-every corner (467.00 ps for ``clk`` at SS in run 34). The spare flops are registers of the top on the same tree, so they count in the mean and may be the reference. It is also the register that the
+every corner (467.53 ps for ``clk`` at SS in run 36). The spare flops are registers of the top on the same tree, so they count in the mean and may be the reference. It is also the register that the
 sign-off command picks, so a hand-off SDC carries the same numbers as the
 sign-off SDC. Up to run 19 (commit ffb01a9) the hand-off
 parasitics and views came from the layout tool's own extraction, which gave
@@ -471,7 +480,7 @@ workload of the testbench, two updates per cycle, at TT (0.7 V). The top's own
 cells and the SRAMs are counted over the steady window of the top's workload run
 (2792.5 to 4840.5 ns), and each tile with the figure of its own run.
 
-.. list-table:: Workload power at TT (run 34; release 1.3's in brackets, run 31)
+.. list-table:: Workload power at TT (run 36; release 2.0's in brackets, run 34)
    :header-rows: 1
    :widths: 45 20 35
 
@@ -479,22 +488,22 @@ cells and the SRAMs are counted over the steady window of the top's workload run
      - Power (mW)
      - Note
    * - Whole instance, on VDD and back on VSS
-     - 203.7 (201.7)
+     - 203.8 (203.7)
      - About 290 mA on each rail
    * - Eight tiles
-     - 131.4 (129.6)
-     - 16.42 mW each (16.20), from the tile's own run at one update every four cycles, over its steady part (167.5 to 2215.5 ns); the tile's clock takes 3.74 mW (3.60), the spare flops included
+     - 131.4 (131.4)
+     - 16.42 mW each (16.42), from the tile's own run at one update every four cycles, over its steady part (167.5 to 2215.5 ns); the tile's clock takes 3.74 mW (3.74), the spare flops included
    * - The top's own cells
-     - 6.1 (5.9)
-     - The clock 2.26 mW (1.97), the spare flops included
+     - 6.2 (6.1)
+     - The clock 2.28 mW (2.26), the spare flops included
    * - Ten SRAMs
      - 66.2
      - Estimate: the sign-off command counts 28.2 mW from their views and the 38.0 mW of the figures below
 
 The static IR drop inside the block is held to 2.0% at the top and 1.0% in the
-tiles, 3% per rail from the block's supply pins. Run 33 gave 0.35% (VDD) and
-0.32% (VSS) in the tile and 1.77% and 1.38% at the top, worst over tile 3 on
-both rails (run 27: 0.29% and 0.31% in the tile, 1.75% and 1.36% at the top). The top's analysis counts each 64x256 SRAM at 4 mW and each
+tiles, 3% per rail from the block's supply pins. Run 36 gave 0.35% (VDD) and
+0.32% (VSS) in the tile and 1.78% and 1.38% at the top, the VSS worst over
+tile 3 (run 34: 0.35% and 0.32% in the tile, 1.77% and 1.38% at the top). The top's analysis counts each 64x256 SRAM at 4 mW and each
 256x64 SRAM at 3 mW, 38 mW in all, and these figures are estimates.
 
 That analysis feeds each rail at fixed points on its M9 straps, standing in for
@@ -602,13 +611,13 @@ To pick the spares for a change:
    their outputs, and route the changed nets alone, with no repair, sizing,
    legalization or fill step, since any of these adds or moves cells.
 
-A change to release 2.0 signed off with the sign-off command gives its
+A change to release 2.1 signed off with the sign-off command gives its
 configuration a ``[frozen]`` table that keeps the cells and their places:
 
 .. code-block:: toml
 
    [frozen]
-   start = "release 2.0's final DEF of the level"
+   start = "release 2.1's final DEF of the level"
    keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 
 with the goals ``cells_added``, ``cells_removed``, ``cells_moved`` and
@@ -625,10 +634,11 @@ those nets are held as special wires. The spare check then runs with the list
 of used spares (``python3 flow/check_spares.py LEVEL DEF PLAN --used FILE``),
 which holds those to their sites and the rest to their ties.
 
-Release 1.3's change would have fitted in metal alone on release 2.0's top: each
+Release 1.3's change would have fitted in metal alone on release 2.0's top, and
+the spares of release 2.1 stand at the same sites: each
 lane's 28 AND gates, its buffer and its OR gate come from the lane's bus
 group, about 20 um east of the last station, and the port buffer of
 ``det_tap_pattern[9]`` from the feeder's unit group. A change of one or two
 gates beside the ring registers fits in the ring group, 5 to 15 um from them.
 Both are worked on paper only; no metal-only change has been run on release
-2.0.
+2.0 or 2.1.

@@ -1000,7 +1000,7 @@ leaf buffer or clock gate, and what each threshold swap of a tree buffer or
 clock gate would change. The swaps slow the earliest branches (a cell made
 LVT or RVT keeps its footprint and pins, so no wire moves) as long as no group
 passes the latest late arrival at either corner, and hold ends that they break
-are mended on the routed layout. In run 34 it took the tile's own spread from 47.9 to 46.7 ps at SS (33.3 ps at FF) with four swaps, two tree buffers and two clock gates made slower, and the top's balance then reached 85.0 ps at SS, which flat timing on the sign-off command's parasitics measures again (85.0 ps at SS and 80.0 ps at FF).
+are mended on the routed layout. In run 36, as in run 34, it took the tile's own spread from 47.9 to 46.7 ps at SS (33.3 ps at FF) with four swaps, two tree buffers and two clock gates made slower, and the top's balance then took the skew of its tables from 102.9 to 83.4 ps with 23 swaps, which flat timing on the sign-off command's parasitics measures again (83.3 ps at SS and 83.5 ps at FF).
 
 SRAM clock pins
 ---------------
@@ -1066,8 +1066,8 @@ requirements, since the macros have only a typical view.
 Each level's power comes from the steady part of its own workload run, the
 window that its testbench prints: the tile's, at one update every four cycles,
 gives 16.42 mW for each tile, and the top's, at two updates per cycle, gives
-203.7 mW for the whole block, of which 6.1 mW are the top's own cells. The IR
-analysis then gives 0.35% in the tile and 1.77% at the top (run 34 of the runs
+203.8 mW for the whole block, of which 6.2 mW are the top's own cells. The IR
+analysis then gives 0.35% in the tile and 1.78% at the top (run 36 of the runs
 table; release 1.3 had 16.20 mW, 201.7 mW, 0.31% and 1.75%). The spare flops,
 clocked in every cycle, take about 1.4 mW of the 2.0 mW rise by the timer's
 estimate at TT (163 uW in each tile and 130 uW at the top, leakage 0.08 and
@@ -1229,7 +1229,7 @@ How many
 The shares count against the standard cells of the routed level, spares, taps
 and fill aside. The tile's outline stays release 1.3's, so its starting
 utilization rises from 53.0% to 53.7% with the spares at global
-placement (run 34; 56.9% and 57.6% on the routed tile). The check below prints the count of every kind per group
+placement (runs 34 and 36; 56.9% and 57.6% on the routed tile). The check below prints the count of every kind per group
 and per region.
 
 How the flow builds them
