@@ -307,8 +307,13 @@ parasitics that sign-off reads, at every ``det_`` and ring port: setup and hold
 at the inputs, the late and early clock to output at the outputs. Both sessions
 use ideal input transitions, 5 fF of load and the 5% derate, and no
 uncertainty. A view passes where every figure lies within 10 ps of flat timing.
-In run 34 both views passed again, every figure within 8.0 ps at SS and 4.9 ps
-at FF (``det_tap_pattern[9]`` within 1.2 ps). In run 27 both views passed:
+In run 36 the SS view failed at one port: it asks 27.5 ps of hold at
+``ring_in_data[0]``, where flat timing needs 12.6 ps, 15.0 ps pessimistic.
+Every other figure lay within 7.7 ps at SS and 7.5 ps at FF
+(``det_tap_pattern[9]`` within 1.0 ps). Until the cause is found, a SoC that
+times the ring inputs with this view adds hold margin there that the block does
+not need. In run 34 both views passed, every figure within 8.0 ps at SS and
+4.9 ps at FF. In run 27 both views passed:
 
 .. list-table:: Liberty views less flat timing, largest difference (ps)
    :header-rows: 1

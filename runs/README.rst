@@ -6,7 +6,7 @@ One row for each run that decided something. Timing is setup at SS (0.63 V,
 100 C) with 5% OCV, 30 ps uncertainty, ideal clocks, scan flops and clock gates
 in, as the placement step reports it. Runs 01 to 05 stop at placement, so
 hold, overflow and DRC say "not run" there; runs 06 and 07 are whole sign-off
-runs of the routed levels (so are 09, 10, 17, 19 and the release runs 20, 22 and 27, and run 29), whose figures are the sign-off command's. Rows marked ECO 1 are the ECO top of release 1.3, made by a script on release 1.2's routed top. Runs 32 and 33 are release 2.0, with spare cells at both levels; run 32's figures are the sign-off command's checks of setup, hold and clocks run alone on trial g, and run 33 is a whole release run. Runs 11 to 16, 18 and 23 to 26 are judged on flat timing of both routed levels with OpenROAD's extraction, the measure that the top's clock balance uses. Commits are those of the RTL and flow that each run used. ``runs/signoff.csv`` holds the main figures of run 27 as the sign-off command wrote them (``make signoff SIGNOFF_ARGS=--record``); its ``record`` check compares later runs with them.
+runs of the routed levels (so are 09, 10, 17, 19 and the release runs 20, 22 and 27, and run 29), whose figures are the sign-off command's. Rows marked ECO 1 are the ECO top of release 1.3, made by a script on release 1.2's routed top. Runs 32 and 33 are release 2.0, with spare cells at both levels; run 32's figures are the sign-off command's checks of setup, hold and clocks run alone on trial g, and run 33 is a whole release run. Runs 35 and 36 are release 2.1, the repaired RTL laid out anew; run 35 is a whole sign-off in a working build and run 36 the release run. Runs 11 to 16, 18 and 23 to 26 are judged on flat timing of both routed levels with OpenROAD's extraction, the measure that the top's clock balance uses. Commits are those of the RTL and flow that each run used. ``runs/signoff.csv`` holds the main figures of run 27 as the sign-off command wrote them (``make signoff SIGNOFF_ARGS=--record``); its ``record`` check compares later runs with them.
 
 .. list-table::
    :header-rows: 1
@@ -462,6 +462,46 @@ runs of the routed levels (so are 09, 10, 17, 19 and the release runs 20, 22 and
      - routing and DRC checks pass
      - 15,367 own and 766 spares
      - 1,882.2 (own cells), die 540.0 x 337.5 um, IR drop 1.77%
+   * - 35
+     - npe_tile
+     - 1482cdd (RTL), 1482cdd
+     - release 2.1 development in a working build: routed, whole sign-off PASS (27 passed); netlist and layout equal to release 2.0's
+     - +36.2
+     - 0
+     - +10.2 ps at FF
+     - routing and DRC checks pass
+     - 40,062 and 648 spares
+     - 6,329.5 (own cells), die 107.6 x 107.7 um, IR drop 0.35%
+   * - 35
+     - npe_top
+     - 1482cdd (RTL), 1482cdd
+     - release 2.1 development: routed from the repaired RTL, balance 102.9 to 83.4 ps with 23 swaps; whole sign-off 28 passed and the record check failed (figures compared with release 2.0's, without ``--record``)
+     - +40.2
+     - 0
+     - +12.7 ps at FF
+     - routing and DRC checks pass
+     - 15,113 own and 766 spares
+     - 1,866.3 (own cells), die 540.0 x 337.5 um, IR drop 1.78%
+   * - 36
+     - npe_tile
+     - 1482cdd (RTL), d985a02
+     - release 2.1 run, clean checkout and empty build folder: whole sign-off PASS (26 passed, record written); release bars SIGNOFF PASS, 27 passed (15.1 min); layout equal to run 35's
+     - +36.2
+     - 0
+     - +10.2 ps at FF
+     - routing and DRC checks pass
+     - 40,062 and 648 spares
+     - 6,329.5 (own cells), die 107.6 x 107.7 um, IR drop 0.35%
+   * - 36
+     - npe_top
+     - 1482cdd (RTL), d985a02
+     - release 2.1 run: whole sign-off PASS (28 passed, record written); flat skew 83.3 and 83.5 ps at SS and FF, setup +36.2 ps, hold +10.2 ps flat; every project check but the Liberty check passes (SS hold at ``ring_in_data[0]`` 15.0 ps pessimistic, in ``signoff/pending``); release bars not ended when the session landed; layout equal to run 35's
+     - +40.2
+     - 0
+     - +12.7 ps at FF
+     - routing and DRC checks pass
+     - 15,113 own and 766 spares
+     - 1,866.3 (own cells), die 540.0 x 337.5 um, IR drop 1.78%
 
 Records
 =======
@@ -477,7 +517,8 @@ Records
 * ``09_release_1_1.rst``: the tile's own testbench, and the release run of 1.1 with both levels signed off, its figures against release 1.0 and the hand-off checksums (run 22).
 * ``10_release_1_2.rst``: the clock budget of release 1.1, the attempts on a clock with margin, the review of the new clock plan, and the release run of 1.2 with its figures against release 1.1 and the hand-off checksums (runs 23 to 27).
 * ``11_release_1_3.rst``: ECO 1 (a quiet tap bus) on release 1.2's routed top, its review, the ECO script's steps and figures, the trial, the first release run of 1.3, stopped, the fix, a second release run that the session's end cut short, the probes of the new code, and the release run of 1.3 with its figures against release 1.2 and the hand-off checksums (runs 28 to 31).
-* ``12_release_2_0.rst``: release 2.0, ECO 1 folded into the RTL and spare cells at both levels: the fold, the spare plan and its counts, the development trials, the review, the tests and arguments for the mutation survivors, and the release run with its figures against release 1.3 and the hand-off checksums (runs 32 and 33).
+* ``12_release_2_0.rst``: release 2.0, ECO 1 folded into the RTL and spare cells at both levels: the fold, the spare plan and its counts, the development trials, the review, the tests and arguments for the mutation survivors, and the release run with its figures against release 1.3 and the hand-off checksums (runs 32 to 34).
+* ``13_release_2_1.rst``: release 2.1, three RTL repairs (reset synchronizers, full parking, assertions in scan shift) with their bench cases, the hold-buffer count and record, the top's floorplan check, the working-build layout and sign-off, and the release run with its figures against release 2.0 and the hand-off checksums (runs 35 and 36).
 
 Flat timing of both levels
 ==========================

@@ -21,19 +21,19 @@ npe_top,bench_dropped_vectors,0
 npe_top,bench_updates_per_cycle,2
 npe_top,bench_window_end_ns,4840.5
 npe_top,bench_window_start_ns,2792.5
-npe_top,cell_area_um2,1965.3
+npe_top,cell_area_um2,1949.42
 npe_top,core_area_um2,178478
 npe_top,die_area_um2,182250
-npe_top,excepted_endpoints,692
+npe_top,excepted_endpoints,682
 npe_top,exceptions,18
-npe_top,hold_slack_ns,0.01272
+npe_top,hold_slack_ns,0.012707
 npe_top,max_delays_ns,11
 npe_top,period_ns,1
-npe_top,power_mw,203.726
-npe_top,setup_slack_ns,0.058474
-npe_top,synth_cells,7026
-npe_top,timed_endpoints,16144
-npe_top,wire_length_um,350666
+npe_top,power_mw,203.775
+npe_top,setup_slack_ns,0.040166
+npe_top,synth_cells,7043
+npe_top,timed_endpoints,16140
+npe_top,wire_length_um,351022
 npe_top_eco1,bench_cycles,2600
 npe_top_eco1,bench_dropped_vectors,0
 npe_top_eco1,bench_updates_per_cycle,2
