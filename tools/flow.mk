@@ -230,7 +230,7 @@ $(BUILD)/%/checks.ok: $(BUILD)/%/global_place.odb flow/common/checks.tcl constra
 
 # tile abstract and timing views, one session for each corner, on OpenROAD's extraction
 $(BUILD)/npe_tile/views/npe_tile.lef: $(BUILD)/npe_tile/final.odb $(BUILD)/npe_tile/openroad.spef flow/npe_tile/views.tcl \
-  constraints/npe_tile.func.sdc
+  constraints/npe_tile.func.sdc $(LAYOUT_HOOKS)
 	@mkdir -p $(@D)
 	$(call layout_stage,npe_tile,flow/npe_tile/views.tcl,views_SS,CORNER=SS SPEF=$(BUILD)/npe_tile/openroad.spef)
 	$(call layout_stage,npe_tile,flow/npe_tile/views.tcl,views_TT,CORNER=TT SPEF=$(BUILD)/npe_tile/openroad.spef)
@@ -238,7 +238,7 @@ $(BUILD)/npe_tile/views/npe_tile.lef: $(BUILD)/npe_tile/final.odb $(BUILD)/npe_t
 
 # top abstract, timing views and parasitics, one session for each corner, on OpenROAD's extraction
 $(BUILD)/npe_top/views/npe_top.lef: $(BUILD)/npe_top/final.odb $(BUILD)/npe_top/openroad.spef flow/npe_top/views.tcl \
-  constraints/npe_top.func.sdc $(FLOW_COMMON)
+  constraints/npe_top.func.sdc $(FLOW_COMMON) $(LAYOUT_HOOKS)
 	@mkdir -p $(@D)
 	$(call layout_stage,npe_top,flow/npe_top/views.tcl,views_SS,CORNER=SS SPEF=$(BUILD)/npe_top/openroad.spef)
 	$(call layout_stage,npe_top,flow/npe_top/views.tcl,views_TT,CORNER=TT SPEF=$(BUILD)/npe_top/openroad.spef)

@@ -9,6 +9,12 @@ if {[info exists clock_max_slew]} {
   lappend tree_options -max_slew $clock_max_slew
 }
 
+# Inputs of one gate that carry one signal are timed one by one, as the sign-off timer times
+# them. laypnr times them as switching together unless told otherwise.
+proc time_shared_inputs_one_by_one {} {
+  set_joint_inputs 0
+}
+
 # The top's clock tree and routing stages call the procedures below.
 
 # Estimates follow the extraction rules instead of the platform's wire values.
