@@ -307,13 +307,21 @@ parasitics that sign-off reads, at every ``det_`` and ring port: setup and hold
 at the inputs, the late and early clock to output at the outputs. Both sessions
 use ideal input transitions, 5 fF of load and the 5% derate, and no
 uncertainty. A view passes where every figure lies within 10 ps of flat timing.
-In run 36 the SS view failed at one port: it asks 27.5 ps of hold at
-``ring_in_data[0]``, where flat timing needs 12.6 ps, 15.0 ps pessimistic.
-Every other figure lay within 7.7 ps at SS and 7.5 ps at FF
-(``det_tap_pattern[9]`` within 1.0 ps). Until the cause is found, a SoC that
-times the ring inputs with this view adds hold margin there that the block does
-not need. In run 34 both views passed, every figure within 8.0 ps at SS and
-4.9 ps at FF. In run 27 both views passed:
+The views time the inputs of a gate that carry one signal one by one, as the
+sign-off timer does. The layout tool by default times such inputs as switching
+together, which gave gate ``_13284_`` (an AO32 whose A2 and A3 share a net, on
+the way from ``ring_in_data[0]`` to the ring node's ``command[0]``) 22.8 ps in
+its falling arc at SS where the sign-off timer gives 37.1 ps. The views of run
+36, written with that default, failed the check at one figure: the SS view asked
+27.5 ps of hold at ``ring_in_data[0]``, where flat timing needs 12.6 ps. Written
+again from run 36's databases with the inputs timed one by one, the SS view asks
+12.57 ps there, and every figure of both views lay within 1.0 ps of flat timing;
+the tile's views changed only in the minimum period of their clock pin (963.9
+ps for 965.2 ps at SS). The layout stages keep the layout tool's reading, so
+the block's own hold repair saw the faster arc. Neither the sign-off command nor
+these views count it: a SoC that wants that reading adds up to 15 ps of hold at
+``ring_in_data[0]``. In run 34 both views passed, every figure within 8.0 ps at
+SS and 4.9 ps at FF. In run 27 both views passed:
 
 .. list-table:: Liberty views less flat timing, largest difference (ps)
    :header-rows: 1

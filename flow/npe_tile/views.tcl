@@ -29,6 +29,13 @@ close $out
 # views written from it read its ports up to 22 ps apart from flat timing on sign-off's
 # parasitics (the Liberty check of the integration notes).
 # The view's parasitics file is a copy of that extraction.
+
+# The views follow the sign-off timer, which times the inputs of a gate that carry one signal
+# one by one, where the layout tool would time them as switching together (the Liberty check of
+# the integration notes).
+source $::env(LAYOUT_HOOKS)
+time_shared_inputs_one_by_one
+
 set ::clock_tree_built 1
 file copy -force $::env(SPEF) $build_dir/$view_name.spef
 read_spef $build_dir/$view_name.spef
