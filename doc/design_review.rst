@@ -19,7 +19,8 @@ that the sign-off command's draw left on release 2.0's RTL, each with its test
 or the argument that no input sequence at the level's ports can tell it from
 the design. F1 to F5 are faults of release 2.0 that tests at the top's ports and
 a reading of the project's own checks showed, each with a test that fails on
-release 2.0.
+release 2.0. F6 is a fault of the timing views of release 2.1's first release
+run (run 36), which the Liberty check showed.
 
 Every fix below is part of the *Wroxham-NPE specification* and the
 *Wroxham-NPE interface specification*.
@@ -258,6 +259,11 @@ RTL, the four-buffer trunk), whose record gives the report lines.
      - Minor
      - It is a project check, with a bad input whose widened channel must fail.
      - ``make floorplan-check-top floorplan-check-top-bad``, in the project checks
+   * - F6
+     - The view sessions timed the inputs of a gate that carry one signal as switching together, the layout tool's default, where the sign-off timer times them one by one. On run 36 an AO32 with A2 and A3 on one net, between ``ring_in_data[0]`` and the ring node's ``command[0]``, made the top's SS view ask 27.5 ps of hold at that pin where flat timing needs 12.6 ps.
+     - Minor
+     - Both levels' view sessions time such inputs one by one, as the sign-off timer does. The layouts do not change.
+     - ``make liberty-check`` (fails on run 36's views; passes on run 37's, written so from the same layouts, with every figure within 1.0 ps of flat timing)
 The review also worked the following through and found them sound: the row
 schedule with at most one read, one write-back and one boundary start per
 cycle, the queue and interlock on order-5 de Bruijn bits, the tap bus with one

@@ -314,10 +314,11 @@ the way from ``ring_in_data[0]`` to the ring node's ``command[0]``) 22.8 ps in
 its falling arc at SS where the sign-off timer gives 37.1 ps. The views of run
 36, written with that default, failed the check at one figure: the SS view asked
 27.5 ps of hold at ``ring_in_data[0]``, where flat timing needs 12.6 ps. Written
-again from run 36's databases with the inputs timed one by one, the SS view asks
-12.57 ps there, and every figure of both views lay within 1.0 ps of flat timing;
-the tile's views changed only in the minimum period of their clock pin (963.9
-ps for 965.2 ps at SS). The layout stages keep the layout tool's reading, so
+so by run 37 from the same layouts, the SS view asks 12.57 ps there, and every
+figure of both views lies within 1.0 ps of flat timing (SS: setup -0.2, hold
++0.1, late and early clock to output +1.0 and -0.9 ps; FF: +0.1, -0.1, +0.6 and
+-0.3 ps); the tile's views changed only in the minimum period of their clock
+pin (963.9 ps for 965.2 ps at SS). The layout stages keep the layout tool's reading, so
 the block's own hold repair saw the faster arc. Neither the sign-off command nor
 these views count it: a SoC that wants that reading adds up to 15 ps of hold at
 ``ring_in_data[0]``. In run 34 both views passed, every figure within 8.0 ps at
