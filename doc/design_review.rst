@@ -264,6 +264,7 @@ RTL, the four-buffer trunk), whose record gives the report lines.
      - Minor
      - Both levels' view sessions time such inputs one by one, as the sign-off timer does. The layouts do not change.
      - ``make liberty-check`` (fails on run 36's views; passes on run 37's, written so from the same layouts, with every figure within 1.0 ps of flat timing)
+
 The review also worked the following through and found them sound: the row
 schedule with at most one read, one write-back and one boundary start per
 cycle, the queue and interlock on order-5 de Bruijn bits, the tap bus with one

@@ -502,6 +502,26 @@ runs of the routed levels (so are 09, 10, 17, 19 and the release runs 20, 22 and
      - routing and DRC checks pass
      - 15,113 own and 766 spares
      - 1,866.3 (own cells), die 540.0 x 337.5 um, IR drop 1.78%
+   * - 37
+     - npe_tile
+     - 1482cdd (RTL), 93ebd6a
+     - release 2.1 run with views that time a gate's inputs that carry one signal one by one, clean checkout and empty build folder: whole sign-off PASS (26 passed, record written); release bars SIGNOFF PASS, 27 passed (16.9 min); layout equal to run 36's, views' clock minimum period 963.9 ps (965.2)
+     - +36.2
+     - 0
+     - +10.2 ps at FF
+     - routing and DRC checks pass
+     - 40,062 and 648 spares
+     - 6,329.5 (own cells), die 107.6 x 107.7 um, IR drop 0.35%
+   * - 37
+     - npe_top
+     - 1482cdd (RTL), 93ebd6a
+     - release 2.1 run: whole sign-off PASS (28 passed, record written); every project check passes, the Liberty check with every port figure within 1.0 ps of flat timing (run 36: 15.0 ps at ``ring_in_data[0]``); flat skew 83.3 and 83.5 ps, setup +36.2 ps, hold +10.2 ps flat; release bars SIGNOFF PASS, 29 passed (63.5 min); layout equal to run 36's
+     - +40.2
+     - 0
+     - +12.7 ps at FF
+     - routing and DRC checks pass
+     - 15,113 own and 766 spares
+     - 1,866.3 (own cells), die 540.0 x 337.5 um, IR drop 1.78%
 
 Records
 =======
@@ -519,6 +539,7 @@ Records
 * ``11_release_1_3.rst``: ECO 1 (a quiet tap bus) on release 1.2's routed top, its review, the ECO script's steps and figures, the trial, the first release run of 1.3, stopped, the fix, a second release run that the session's end cut short, the probes of the new code, and the release run of 1.3 with its figures against release 1.2 and the hand-off checksums (runs 28 to 31).
 * ``12_release_2_0.rst``: release 2.0, ECO 1 folded into the RTL and spare cells at both levels: the fold, the spare plan and its counts, the development trials, the review, the tests and arguments for the mutation survivors, and the release run with its figures against release 1.3 and the hand-off checksums (runs 32 to 34).
 * ``13_release_2_1.rst``: release 2.1, three RTL repairs (reset synchronizers, full parking, assertions in scan shift) with their bench cases, the hold-buffer count and record, the top's floorplan check, the working-build layout and sign-off, and the release run with its figures against release 2.0 and the hand-off checksums (runs 35 and 36).
+* ``14_release_2_1_views.rst``: release 2.1's second release run, with both levels' views timing a gate's inputs that carry one signal one by one as the sign-off timer does: the cause of run 36's Liberty miss, the passing check, the hand-off checksums (run 37).
 
 Flat timing of both levels
 ==========================
